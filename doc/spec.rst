@@ -1,0 +1,488 @@
+Markermeer-MMSE specification
+==============================
+
+Markermeer-MMSE computes uplink MMSE detection weights for one 100 MHz carrier
+of a 64T64R baseband. For every two-PRB subband it receives the regularized
+16x16 Gram matrix G and the 16x64 matrix H^H, factors G = L D L^H, and solves
+G W = H^H for the 16x64 weight matrix W. It is one hardened level, ``mmse``,
+on a single core clock ``clk`` of 1228.8 MHz (813.8 ps), with an APB slave on
+its own asynchronous clock ``apb_clk`` (100 MHz). The SoC carries four
+instances, one per carrier.
+
+A 0.5 ms slot is 614,400 core cycles and holds 137 subbands, so the SoC needs
+one subband every 4,484 cycles. We design for one subband every 2,560 cycles
+with eight lanes. That leaves margin for the SoC and lets a four-lane build
+serve four-PRB subbands.
+
+Ports, registers and what is seen at them are in :doc:`interface`. The review
+table of the plan is in :doc:`design_review`.
+
+Arithmetic
+----------
+
+Every operation is a row-step: one dot product of n terms, run on all lanes
+at once. Each cycle the sequencer broadcasts one factor element f to every
+lane, and each lane multiplies it by its own operand o and adds the product
+into its complex accumulator. The first term of a row-step reloads the
+accumulator, so row-steps follow each other with no idle cycle. The initial
+value of a sum enters as a term whose factor is a constant, and the diagonal
+scaling of the back substitution enters as a term whose factor is 1/d_i.
+
+===========  ======================================================  ============  ====================  =====================
+phase        row-step for row i                                      terms         operand source        result goes to
+===========  ======================================================  ============  ====================  =====================
+factor       y_ic = g_ic - sum_{k<i} l_ik y_kc, columns c >= i       i+1           lane factor store     lane factor store
+factor       l_ci = conj(y_ic) r_i, columns c > i+1                  1             lane factor store     Gram buffer
+forward      y_i = b_i - sum_{k<i} l_ik y_k, rows 0 to 15            i+1           channel set           channel set, in place
+back         w_i = r_i y_i - sum_{k>i} conj(l_ki) w_k, rows 15 to 0  16-i          channel set           channel set, in place
+===========  ======================================================  ============  ====================  =====================
+
+Here d_i = Re(y_ii) is the pivot and r_i = 1/d_i. The element l_{i+1,i} is
+scaled beside the reciprocal, not in a lane (see `Factor recurrence`_).
+Forward row 0 is a one-term row-step that converts b_0 into the format of the
+intermediate, so that every y_k that later rows read has the same scale.
+
+Formats
+~~~~~~~
+
+Every stored element is 32 bits: the real part in bits 15:0 and the imaginary
+part in bits 31:16, both 16-bit two's complement. The table gives the value
+that a stored integer m stands for. E is the subband's input exponent
+``in_exp`` (5-bit two's complement, -16 to 15).
+
+=================  =================================  ==========================================
+quantity           value of the stored integer m      note
+=================  =================================  ==========================================
+H^H element b      m * 2^(E-15)                       input
+G element g        m * 2^(2E-15)                      input; the Gram matrix of a 2^E-scaled H
+factor y_ic        m * 2^(2E-15)                      same scale as G
+L element l        m * 2^-11                          4 guard bits, so abs(l) < 16
+intermediate y_i   m * 2^(E-14)                       1 guard bit, so abs(y) < 2 * 2^E
+reciprocal r_i     r_m * 2^(s-16) * 2^-2E             r_m 18 bits, s 6 bits
+weight w           m * 2^(wt_exp-15)                  output, with the subband exponent wt_exp
+=================  =================================  ==========================================
+
+Because W = G^-1 H^H and G carries 2^2E while H^H carries 2^E, the true weights
+carry 2^-E, which ``wt_exp`` includes. In the rest of this section we drop E
+and work with the stored integers.
+
+A reciprocal is kept in one 32-bit slot: r_m in bits 17:0 and s in bits 23:18,
+bits 31:24 zero. The Gram buffer stores it in place of g_ii.
+
+Products, alignment and write-back
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Factor f is complex with 18-bit parts, operand o complex with 16-bit parts.
+The product is P = f * o, exact. The alignment stage turns P into the term T
+that is added into the 40-bit accumulator:
+
+* a plain term: T = P * 4 (shift left by 2);
+* a scaling term (factor is a reciprocal, imaginary part 0): each part of P is
+  shifted right arithmetically by k (rounding toward minus infinity).
+
+A scaling term in the factor multiplies the conjugate operand, so there
+P = (r_m * Re(y), -(r_m * Im(y))). In the back substitution it is
+P = (r_m * Re(y), r_m * Im(y)).
+
+Each part of the accumulator A is written back as
+``sat16(rne(A / 2^13))``: division by 2^13 rounded to nearest, ties to even,
+then saturated to -32768..32767. Every write-back, not only that of the
+weights, works this way. The accumulator never wraps. The largest possible
+sum, 16 products of full-scale 18-bit and 16-bit parts shifted by 2, needs 39
+bits.
+
+Term by term:
+
+===================================  ========================  =====================================
+row-step                             first term                other terms
+===================================  ========================  =====================================
+factor row i, column c               f = 2048, o = g_ic        f = -l_ik, o = y_kc, k = 0 .. i-1
+factor scaling l_ci                  f = r_i, o = conj(y_ic),  (none)
+                                     k = 7 - s_i
+forward row i, column c              f = 1024, o = b_ic        f = -l_ik, o = y_kc, k = 0 .. i-1
+back row i, column c                 f = r_i, o = y_ic,        f = -conj(l_ki), o = w_kc,
+                                     k = e_w + 2 - s_i         k = 15 down to i+1
+===================================  ========================  =====================================
+
+Here g_ic for c >= i is the conjugate of the received lower-triangle element
+g_ci. The lane stores g_ci as received and negates the imaginary part of the
+product, so the conjugate is exact even for an imaginary part of -32768. The
+constants 2048 and 1024 put g and b on the scale of the products that follow
+them. A shift k below 0 is replaced by 0 and counts as a
+saturation.
+
+The sequencer orders the terms of each row-step so that the newest element is
+the last term (see `Schedule`_). The order does not change the result,
+because the accumulator is exact.
+
+Reciprocal
+~~~~~~~~~~
+
+The reciprocal unit takes d = Re(y_ii), the 16-bit real part of the written-back
+pivot.
+
+* If d <= 0 the subband is faulty: r_m = 0 and s = 0.
+* Otherwise let p be the position of the leading one of d (0 to 14), s = 14 - p
+  and x = d * 2^s, so that 2^14 <= x < 2^15.
+* Seed: j = bits 13:7 of x, and t = floor((2^32 + m) / (2 m)) with
+  m = 2^14 + 128 j + 64. The table has 128 entries, all between 2^16 and 2^17.
+* One Newton-Raphson step: e = 2^31 - x t (signed), and
+  r = t + floor((t e + 2^30) / 2^31).
+* r_m = min(r, 131071).
+
+The value of r_m * 2^(s-16) is 1/d with a relative error below 2^-14 (the
+model's self-test measures it over every positive d). The factor's scaling
+shift k = 7 - s is not negative for d >= 128, which is the regularization
+floor below.
+
+Output exponent
+~~~~~~~~~~~~~~~
+
+Once the factor of a subband ends, s_max is the largest s of its 16 pivots,
+and the weights are written with the internal exponent
+``e_w = ((s_max + 1) >> 1) + 1``, between 1 and 8. The port carries
+``wt_exp = e_w - E`` (6-bit two's complement). Weights of a consistent input
+are bounded by about 1/sqrt(d_min), which is where e_w puts the top of the
+range. The back substitution's scaling shift k = e_w + 2 - s_i is not negative
+for every s_i <= 7.
+
+Guard bits and the regularization floor
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For G = H H^H + sigma^2 I with abs(g) < 1, the factor obeys
+abs(y_ic) <= sqrt(g_ii g_cc) < 1, so y keeps the scale of G with no guard bit.
+L obeys abs(l_ci) <= sqrt(g_cc / d_i), and d_i >= sigma^2. We give L four guard
+bits, so that abs(l) < 16 holds while sigma^2 >= 2^-8. The SoC must keep every
+pivot at or above 2^-8 of full scale (d >= 128 as a stored integer), which it
+does by keeping sigma^2 >= 2^-8 times the full scale of G. The intermediate
+z = L^-1 b of a column of a consistent input obeys abs(z_i) <= sqrt(d_i) < 1;
+we give it one guard bit for inputs whose G does not come from their H^H.
+
+Below the floor the block still runs and still gives the model's bits, but
+its results are not accurate. Any write-back that saturates, and any scaling
+shift that is clamped at 0, sets the subband's clip flag. So a clipped result
+never leaves unflagged.
+
+Faults and flags
+~~~~~~~~~~~~~~~~
+
+A pivot d <= 0 makes the subband faulty. The factor and the solve still run on
+it, with r = 0, and the drain sends 256 beats of zeros with ``wt_fault`` = 1,
+``wt_clip`` = 0 and ``wt_exp`` = 0. In any other subband ``wt_clip`` is 1 when
+any write-back of the subband saturated or a scaling shift was clamped, in the
+factor or in the solve. Both flags and the exponent hold for all 256 beats of
+the subband. The APB status keeps sticky copies and counters (see
+:doc:`interface`).
+
+Memories
+--------
+
+All 15 macros are ``fakeregfile_128x64``: one read port and one write port, 128
+words of 64 bits, both ports on ``clk``, each behind the wrapper
+``sram_2p_128x64``. A read returns the word at the read address one cycle
+later. A write with a bit mask writes only the masked bits. A read of a word
+in the cycle that it is written returns an undefined value. The schedule never
+does that, and an assertion in the wrapper checks it.
+
+=============  =====  ===================================================================
+memory         count  word layout
+=============  =====  ===================================================================
+Gram buffer    3      word n holds lower-triangle elements 2n (bits 31:0) and 2n+1
+                      (bits 63:32), with element a(a+1)/2 + b for row a and column b <= a;
+                      136 elements in words 0 to 67. The factor overwrites g_ab (a > b)
+                      with l_ab and g_aa with r_a.
+channel set    3      word 16g + k of macro m holds row k, columns 8g+2m (bits 31:0) and
+                      8g+2m+1 (bits 63:32). A set is four macros. H^H, then Y in place,
+                      then W in place.
+=============  =====  ===================================================================
+
+Rotation
+~~~~~~~~
+
+Each Gram buffer moves RECEIVE, FACTOR, SOLVE and back to RECEIVE. Each channel
+set moves RECEIVE, SOLVE, DRAIN and back to RECEIVE. A buffer changes owner
+only when its owner reports that it is done, and subbands leave in the order
+in which they came. The rotation is kept as a registered occupancy count with
+one state register per buffer, as in a banked queue, and never as pointer
+arithmetic.
+
+* Receive starts a subband only when one Gram buffer and one channel set are
+  both free and no received subband is still waiting for its factor or solve.
+  Until then the first beat waits and ``in_ready`` stays low. Because of this
+  rule every busy state is held by at most one buffer, so the roles never need
+  an order between buffers.
+* The factor starts on a received Gram buffer once no other factor is running
+  and the lane stores are free. It first copies G into the lane stores.
+* The solve of a subband starts when its factor is done, its channel set is
+  received, and the previous solve is done.
+* The drain of a subband starts when its solve is done and the previous drain
+  is done.
+
+With three of each, in steady state subband q+1 is factored while q is solved
+and q-1 drains, and subband q+2 is received. The rotation never deadlocks when
+``wt_ready`` stays low: the solve of the next subband waits for the drain,
+and receive waits for a free set.
+
+Bandwidth per port and cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============  =============================================  ===========================================
+port           users                                          use
+=============  =============================================  ===========================================
+set write      receive; solve write-back                      one H^H beat (two macros) a cycle; one word
+                                                              (four macros) a row-step
+set read       solve operands; drain                          one word a cycle; one word every two beats
+Gram write     receive; factor result path                    one word a cycle, so a G beat (two words)
+                                                              takes two cycles; one element a cycle
+Gram read      load path; broadcast                           one word a cycle each, never both on one
+                                                              buffer in one cycle
+=============  =============================================  ===========================================
+
+Units
+-----
+
+=================  ======================  ===============================================================
+unit               module                  contents
+=================  ======================  ===============================================================
+input link         ``in_link``             registered ready, 2-entry skid buffer, beat counter, framing,
+                                           half-rate G, writes G and H^H to the receiving buffers
+lane array         ``lane`` x LANES        operand select, factor store and its load port, 18x16 complex
+                                           multiplier, alignment, accumulator, write-back, result buffer,
+                                           clock gate
+factor column      ``recip``               pivot capture, normalize, seed table, Newton-Raphson step,
+                                           critical-element scaler, exponent tracking, fault
+sequencer          ``sequencer``           rotation, load path, factor and solve issue, broadcast,
+                                           result path to the Gram buffer
+output link        ``wt_link``             drain of the draining set, zeroes a faulty subband, 2-entry
+                                           skid buffer at the east pins
+pass-through bus   ``bus_pipe``            two register stages with no reset, never stalled
+APB slave          ``apb_regs``            identification, control, sticky status, counters, crossings
+wrappers           ``sram_2p_128x64``,     the only modules that name kit cells or macros
+                   ``clock_gate``,
+                   ``sync_2ff``,
+                   ``reset_sync``
+=================  ======================  ===============================================================
+
+The sizing parameter is ``LANES``, 8 planned. Only 4 and 8 are legal, because
+the 64 columns must split into whole column groups and a set word of eight
+columns into whole lane pairs. The first synthesis picks the legal value
+nearest 78,000 cells, which keeps 8 unless synthesis gives more than about
+110,000 cells (runs/ keeps the count). This implementation is written for 8
+lanes. A 4-lane build would need its own factor store map and is not built.
+
+Lanes
+~~~~~
+
+Lane p holds columns p and 15-p of the upper triangle of G in its factor
+store: 17 elements, rows 0 to p of column p and rows 0 to 15-p of column
+15-p. The load path copies the Gram buffer into the stores, one word (two
+elements) a cycle, in 68 cycles. Each element of the lower triangle goes,
+conjugated, to the lane that holds its column, and a store takes up to two
+elements a cycle.
+
+In the solve, lane l works on column 8g+l of H^H and reads its operand from
+macro l/2 of the set word, half l mod 2. All lanes finish a solve row-step in
+the same cycle, and their eight results form one set word.
+
+The lane pipeline, counted in clock edges from the issue register:
+
+=========  ====================================================================
+edge       stage
+=========  ====================================================================
+0          issue: factor source address, operand address, controls
+1          Gram and set macros, lane store read; the factor column picks the
+           element, negates or conjugates it
+2          broadcast register in the factor column; lane operand register
+3          broadcast repeater register
+4          lane factor register and operand register (first use)
+5, 6       18x16 complex multiplier, two stages
+7          alignment
+8          accumulator (one-cycle loop, 40-bit carry-propagate add)
+9          write-back: rounding and saturation
+10         write: lane store, set macros, or lane result buffer
+=========  ====================================================================
+
+A lane's pipeline is clock gated through ``clock_gate`` with the lane enable
+of the sequencer. While the core reset is asserted the gate is held open, so
+that the synchronous reset reaches the gated registers.
+
+Factor recurrence
+~~~~~~~~~~~~~~~~~
+
+The pivot of row i gates row i+1. Only the element l_{i+1,i} is on the
+critical path, so it is scaled beside the reciprocal and loaded straight into
+the broadcast register. From the pivot's final sum in the accumulator to the
+first use of l_{i+1,i} in the lanes takes 13 cycles:
+
+===============================================================  ======
+step                                                             cycles
+===============================================================  ======
+pivot and y_{i,i+1} to the factor column (write-back, transfer)  2
+normalize (leading one and shift)                                1
+reciprocal (seed table and one Newton-Raphson step)              5
+scaler (multiply, shift, round to 16 bits)                       3
+broadcast register to the lane factor registers                  2
+total to first use                                               13
+===============================================================  ======
+
+The plan allows at most 16. An assertion in the sequencer measures the chain
+of every pivot and fails above 16.
+
+Schedule
+--------
+
+Factor
+~~~~~~
+
+Row i of the factor runs as up to two passes of the same broadcast sequence:
+the low pass works on column p of each lane p with p >= i, and the high pass
+on column 15-p of each lane with 15-p >= i. Rows 8 to 15 have no low pass.
+The pivot sits in the low pass for rows 0 to 7 and in the high pass for rows
+8 to 15, and y_{i,i+1} sits in the same pass as the pivot, except in row 7,
+where lane 7 holds both columns 7 and 8. Row 7 therefore runs its high pass
+first. Each pass ends with the critical term l_{i,i-1} y_{i-1,c}.
+
+The scaling of row i (l_ci for c > i+1) runs as one single-term row-step for
+each pass that holds such a column, after the passes of row i+1. Its results
+wait in the lanes' 2-entry result buffers and drain to the Gram buffer through
+a shared 32-bit path, one element a cycle, together with r_i and l_{i+1,i}.
+
+The factor runs on a fixed timeline, which a generated table gives
+(rtl/factor_schedule_pkg.sv, made by model/factor_schedule.py). Its generator
+checks every dependency of the timeline against the pipeline above: every
+operand written before it is read, every element drained to the Gram buffer
+before it is broadcast, no result buffer overflowing, and each chain at 13
+cycles.
+
+Solve and issue
+~~~~~~~~~~~~~~~
+
+The solve runs the eight column groups row by row: forward row i for groups 0
+to 7, then row i+1, and back rows 15 down to 0 in the same way. That is 136
+forward and 136 back cycles a group, 2,176 a subband. A result is written 10
+cycles after the issue of its row-step's last term, so a term that reads it
+must issue at least 10 cycles after that. Behind the one-term rows (forward
+row 0 and back row 15) this does not hold by itself, so the sequencer leaves
+one empty slot before forward row 1 of group 0 and before back row 14 of
+group 0, and two before back row 15 of group 7. That costs 4 cycles a
+subband.
+
+The factor of subband q+1 runs in the free issue slots of the solve of
+subband q and has priority. The sequencer starts a solve row-step only when
+it ends before the next factor row-step of the timeline, so the factor is
+never delayed and its chains stay at 13 cycles. The factor takes 192 issue
+slots. The hand-over between subbands (last write, rotation update, first
+broadcast read) takes about 12 cycles.
+
+=======================================  ======
+item                                     cycles
+=======================================  ======
+forward, 8 groups                        1,088
+back, 8 groups                           1,088
+factor of the next subband               192
+total issue                              2,368
+budget                                   2,560
+left for stalls and the hand-over        192
+=======================================  ======
+
+The throughput figure is measured by the testbench's sustained workload as
+``FIGURE subband_cycles N``: the cycles between the first weight beats of
+consecutive subbands in steady state.
+
+Input link
+----------
+
+A subband is 290 beats of 128 bits: 34 beats of the lower triangle of G,
+four elements a beat in element order, then 256 beats of H^H in row-major
+order, four columns a beat (beat 16k + j holds row k, columns 4j to 4j+3).
+Element e of a beat is ``in_data[32e+31:32e]``. ``in_first`` is 1 on beat 0
+only, and ``in_exp`` is read on beat 0.
+
+A G beat is two words of one Gram macro, so G is accepted at half rate:
+after each accepted G beat ``in_ready`` is low for one cycle.
+
+Framing errors
+~~~~~~~~~~~~~~
+
+* A beat with ``in_first`` = 1 in the middle of a subband ends that subband:
+  its buffers are released unused, no weights are sent for it, and the beat
+  starts a new subband.
+* A beat with ``in_first`` = 0 when a subband should start is dropped, and so
+  is every beat after it up to the next ``in_first``.
+
+Each dropped run or cut subband counts one framing error.
+
+Output link
+-----------
+
+The weight link sends 256 beats a subband in the order of H^H: beat 16k + j
+holds w for row k, columns 4j to 4j+3. ``wt_first`` marks beat 0, and
+``wt_exp``, ``wt_fault`` and ``wt_clip`` hold for every beat of the subband.
+The drain reads one set word every two beats, and a 2-entry skid buffer at
+the east pins keeps full rate under ``wt_ready``.
+
+Pass-through bus
+----------------
+
+``bus_out_*`` is ``bus_in_*`` delayed by exactly two ``clk`` cycles. The two
+stages have no reset and no enable, so the latency holds whatever either reset
+does, and the output is known two edges after ``clk`` starts.
+
+Clocks and resets
+-----------------
+
+========  =========  ===================================================
+clock     period     use
+========  =========  ===================================================
+clk       813.8 ps   everything but the APB slave
+apb_clk   10 ns      APB slave; asynchronous to clk
+========  =========  ===================================================
+
+Each reset (``rst_n`` for ``clk``, ``apb_rst_n`` for ``apb_clk``) is asserted
+asynchronously and released through a two-stage synchronizer
+(``reset_sync``) in its own domain. Every other register resets
+synchronously, because the kit's scan flops have no asynchronous reset.
+While a domain's synchronized reset is asserted, every clock gate in that
+domain is held open.
+
+``in_ready`` and ``apb_pready`` are gated by their domain's synchronizer
+output, which falls with the reset itself, so neither port accepts a
+transfer at the edge at which its logic resets.
+
+=============  ==================  ==============================================================
+reset          minimum low time    what it does alone
+=============  ==================  ==============================================================
+rst_n          8 clk cycles        clears the rotation, link, lane and sequencer state; subbands
+                                   in flight are lost, and ``in_ready`` and ``wt_valid`` stay low
+                                   until the third clk edge after release; APB registers keep
+                                   their values
+apb_rst_n      4 apb_clk cycles    clears the APB registers and counters; the core keeps running
+                                   and events that arrive during it may be lost
+both           the longer of the   every control output is known at the end
+               two
+=============  ==================  ==============================================================
+
+The minimum of 8 clk cycles covers the synchronizer (2), the clock gate and
+the deepest pipeline; the SoC keeps it and releases the reset with the clock
+running. ``rst_n`` may be asserted at any time. The SoC releases ``rst_n`` and
+``apb_rst_n`` in any order.
+
+Crossings
+~~~~~~~~~
+
+Events of the core (subband done, fault, clip, framing error) cross to the
+APB side as a 4-bit payload under a four-phase request and acknowledge, each
+through ``sync_2ff``. The payload is held while the request is high. After a
+reset of either side the handshake returns to idle: a core reset drops the
+request, and an APB reset drops the acknowledge and counts a request that is
+still high once. The control bit ``accept`` and the status bit ``busy`` cross
+as static levels through ``sync_2ff``.
+
+Modes and scan
+--------------
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns
+with ``scan_en`` and ``scan_mode`` held at 1. In ``func`` both are 0. Scan
+is full scan with eight chains: chains 0 to 6 on ``clk`` and chain 7 on
+``apb_clk``, stitched by location after global placement. No chain ends on a
+synchronizer's first stage. The clock gates' test enable is ``scan_en``.
