@@ -1,0 +1,156 @@
+Design review
+=============
+
+The plan was reviewed before design work, by working concrete cases through
+it and recomputing its budgets, and only faults that a case could show were
+kept. Rows R1 to R10 are the faults of the first round, N1 is the finding
+that was not taken as a fault, and S1 comes from a second round. The fixes
+are in the plan and in the *Markermeer-MMSE specification*. A row is closed
+when the test or run that covers it has passed in full.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 29 20 8
+
+   * - row
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run that covers it
+     - status
+   * - R1
+     - With ``rst_n`` held low for 64 cycles, the lane enable clears at the
+       first edge and closes the lane clock gates. The gated lane registers
+       (write-back valid, write address, load flag) then miss the synchronous
+       reset and stay unknown.
+     - high
+     - The clock gates of a domain are held open while its synchronized reset
+       is asserted. The minimum reset length of 8 ``clk`` cycles covers the
+       synchronizer, the gate and the deepest pipeline.
+     - four-state simulation with no control output unknown after reset;
+       ``+test=core_reset`` and ``+test=both_resets`` at minimum length from
+       a random start state
+     - open
+   * - R2
+     - A G beat is two words of one Gram macro, so G at full rate needs 68
+       writes in 34 cycles through one write port and overruns the skid
+       buffer by beat 3. Factor row 0 also produces 14 scaled entries in two
+       cycles, each for a different word.
+     - high
+     - G is taken at half rate (68 cycles). Each lane holds its scaled
+       entries in a 2-entry result buffer, and one common 32-bit path writes
+       one element a cycle to the Gram buffer. The specification gives the
+       bandwidth of each macro port.
+     - ``+test=workload`` with ``in_valid`` held at 1; ``+test=stalls``;
+       assertions in ``sram_2p_128x64`` (read meeting a write on one word)
+       and in the top (at most one write source per macro per cycle)
+     - open
+   * - R3
+     - From a pivot's final sum to the first use of l_{i+1,i} took 18 to 19
+       cycles against the limit of 16. The count stopped at the broadcast
+       register and left out the transfer to the lanes, the exponent shift
+       and the rounding, and scaling l_{i+1,i} in a lane took an issue slot.
+     - high
+     - l_{i+1,i} is scaled beside the reciprocal by two multipliers of its
+       own and loaded straight into the broadcast register. The chain is 13
+       cycles.
+     - assertion in the sequencer (pivot chain at most 16 cycles); placed
+       timing at SS
+     - open
+   * - R4
+     - Copying G into the lane factor stores went through the broadcast and
+       took 136 issue slots, for 2,496 cycles a subband and 2.5% margin.
+     - medium
+     - A 64-bit load path from the factor's Gram buffer fills the lane stores
+       in 68 cycles without issue slots.
+     - ``+test=workload``, ``FIGURE subband_cycles`` at most 2,560
+     - open
+   * - R5
+     - If 8 lanes came out at 85,000 cells, picking the count nearest 78,000
+       cells would give 7 lanes. Seven lanes need 10 column groups (2,710
+       cycles) and have no slice or factor-store map.
+     - high
+     - Only 4 and 8 lanes are legal. ``LANES`` stays at 8 unless synthesis
+       gives more than about 110,000 cells, and the 2,560-cycle goal is that
+       of 8 lanes.
+     - first synthesis run, recorded in the run table with its cell count
+       and ``LANES``
+     - open
+   * - R6
+     - The back substitution's scaling term r_i y_i must be shifted by the
+       exponent of r_i before it is added to terms of fixed scale. Inside the
+       one-cycle accumulate loop that path is about 1,080 ps against
+       813.8 ps.
+     - medium
+     - An alignment stage between the product register and the accumulator
+       shifts scaling terms by the reciprocal's exponent and plain terms by a
+       fixed amount.
+     - ``+test=directed`` (pivots across the exponent range); placed timing
+       of the lane at SS
+     - open
+   * - R7
+     - A positive definite G with d_1 = 2 gives l_21 = 50. With full-scale H^H
+       rows the intermediate reaches y_{1,63} = -64,510, almost twice full
+       scale, and no status shows it.
+     - medium
+     - L gets four guard bits and the intermediate one, derived from their
+       bounds, and the specification states the regularization floor. Each
+       write-back rounds and saturates, and a saturation sets ``wt_clip``
+       and the sticky ``clip`` bit.
+     - ``+test=directed`` (L overflow, intermediate overflow), bit for bit
+       against the model with ``wt_clip`` expected; model self-test
+     - open
+   * - R8
+     - ``rst_n`` falls 300 ps after an edge in beat 150 with ``in_ready`` at
+       1. The sender counts the beat at the next edge, but the writer resets
+       at that edge and loses it. An APB write with ``apb_pready`` at 1 fails
+       the same way.
+     - medium
+     - ``in_ready`` and ``apb_pready`` are gated by the output of their
+       domain's reset synchronizer, which falls with the reset. The
+       integration notes state the reset timing that the SoC keeps.
+     - ``+test=core_reset`` and ``+test=apb_reset``, with the reset asserted
+       in each cycle of a transfer; ``+test=both_resets``
+     - open
+   * - R9
+     - A core reset of N cycles during fronthaul traffic held
+       ``bus_out_valid`` low for N+2 cycles. The bus has a fixed latency and
+       no stall, so those samples were lost.
+     - medium
+     - ``bus_pipe`` has no reset. ``bus_out_*`` is ``bus_in_*`` two cycles
+       later in any reset state.
+     - ``+test=bus``, with each reset asserted during bus traffic and each
+       beat checked two cycles later
+     - open
+   * - R10
+     - The kit's macro view charges 1.345 pJ per clock edge (6.6 mW a macro
+       at full rate), and sign-off adds the locked per-macro power on top. The
+       macros were counted twice, against the 1.2 mW per macro that the IR
+       target assumes.
+     - medium
+     - The power and IR runs read a build-time copy of the macro view without
+       its internal power groups and with its timing unchanged, and charge
+       1.2 mW per macro. The integration notes state this.
+     - sign-off power and IR checks
+     - open
+   * - N1
+     - Charging the whole clock insertion delay against the output budgets
+       left too little time on ``bus_out_*``.
+     - not a fault
+     - Port budgets count from the mean clock arrival at the registers, so
+       the insertion delay cancels. Only the offset of the port registers
+       from that mean is left, so they stay on the balanced tree within 30 ps
+       of it with no useful skew, and the clock pin moved to the middle of
+       the north edge to shorten the tree.
+     - placed timing at SS; sign-off port budget and skew checks
+     - open
+   * - S1
+     - Forward row 0 had no row-step, so y_0 kept the scale of H^H while rows
+       1 to 15 of the intermediate carry one guard bit. Later rows read y_0
+       at twice its value.
+     - high
+     - Forward row 0 is a one-term row-step that converts b_0 to the scale of
+       the intermediate. It costs 8 cycles a subband, for 2,368 issue cycles
+       in all.
+     - ``+test=directed``, subband ``row-0 scale``; model self-test
+     - open
