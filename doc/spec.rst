@@ -126,8 +126,8 @@ pivot.
   and x = d * 2^s, so that 2^14 <= x < 2^15.
 * Seed: j = bits 13:7 of x, and t = floor((2^32 + m) / (2 m)) with
   m = 2^14 + 128 j + 64. The table has 128 entries, all between 2^16 and 2^17.
-* One Newton-Raphson step: e = 2^31 - x t (signed), and
-  r = t + floor((t e + 2^30) / 2^31).
+* One Newton-Raphson step: e = floor((2^31 - x t) / 2^8), which lies within
+  16 bits for every x, and r = t + floor((t e + 2^22) / 2^23).
 * r_m = min(r, 131071).
 
 The value of r_m * 2^(s-16) is 1/d with a relative error below 2^-14 (the

@@ -60,8 +60,8 @@ def reciprocal(pivot):
     shift = 14 - (pivot.bit_length() - 1)
     x = pivot << shift
     seed = SEED_TABLE[(x >> 7) & 127]
-    error = (1 << 31) - x * seed
-    refined = seed + ((seed * error + (1 << 30)) >> 31)
+    error = ((1 << 31) - x * seed) >> 8
+    refined = seed + ((seed * error + (1 << 22)) >> 23)
     return min(refined, RECIPROCAL_MAX), shift
 
 
