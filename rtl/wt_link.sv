@@ -121,40 +121,64 @@ module wt_link (
   assign beat_low = wt_fault ? '0 : set_rdata[127:0];
   assign beat_high = wt_fault ? '0 : set_rdata[255:128];
 
+  // Both next states are formed from registers alone and wt_ready only picks one, so the
+  // port reaches the 128-bit queue through a single mux.
+  logic [127:0] hold_data [DEPTH];
+  logic         hold_first [DEPTH];
+  logic         hold_last [DEPTH];
+  logic         hold_valid [DEPTH];
+  logic [127:0] shift_data [DEPTH];
+  logic         shift_first [DEPTH];
+  logic         shift_last [DEPTH];
+  logic         shift_valid [DEPTH];
+
   always_comb begin
     for (int entry = 0; entry < DEPTH; entry++) begin
-      if (pop && (entry < DEPTH - 1)) begin
-        queue_data_next[entry] = queue_data[entry + 1];
-        queue_first_next[entry] = queue_first[entry + 1];
-        queue_last_next[entry] = queue_last[entry + 1];
-        queue_valid_next[entry] = queue_valid[entry + 1];
-      end else if (pop) begin
-        queue_data_next[entry] = queue_data[entry];
-        queue_first_next[entry] = 1'b0;
-        queue_last_next[entry] = 1'b0;
-        queue_valid_next[entry] = 1'b0;
+      hold_data[entry] = queue_data[entry];
+      hold_first[entry] = queue_first[entry];
+      hold_last[entry] = queue_last[entry];
+      hold_valid[entry] = queue_valid[entry];
+      if (return_valid && (3'(entry) == queue_count)) begin
+        hold_data[entry] = beat_low;
+        hold_first[entry] = return_first;
+        hold_last[entry] = 1'b0;
+        hold_valid[entry] = 1'b1;
+      end
+      if (return_valid && (3'(entry) == queue_count + 3'd1)) begin
+        hold_data[entry] = beat_high;
+        hold_first[entry] = 1'b0;
+        hold_last[entry] = return_last;
+        hold_valid[entry] = 1'b1;
+      end
+
+      if (entry < DEPTH - 1) begin
+        shift_data[entry] = queue_data[entry + 1];
+        shift_first[entry] = queue_first[entry + 1];
+        shift_last[entry] = queue_last[entry + 1];
+        shift_valid[entry] = queue_valid[entry + 1];
       end else begin
-        queue_data_next[entry] = queue_data[entry];
-        queue_first_next[entry] = queue_first[entry];
-        queue_last_next[entry] = queue_last[entry];
-        queue_valid_next[entry] = queue_valid[entry];
+        shift_data[entry] = queue_data[entry];
+        shift_first[entry] = 1'b0;
+        shift_last[entry] = 1'b0;
+        shift_valid[entry] = 1'b0;
       end
-    end
-    if (return_valid) begin
-      for (int entry = 0; entry < DEPTH; entry++) begin
-        if (3'(entry) == queue_count - {2'b00, pop}) begin
-          queue_data_next[entry] = beat_low;
-          queue_first_next[entry] = return_first;
-          queue_last_next[entry] = 1'b0;
-          queue_valid_next[entry] = 1'b1;
-        end
-        if (3'(entry) == queue_count - {2'b00, pop} + 3'd1) begin
-          queue_data_next[entry] = beat_high;
-          queue_first_next[entry] = 1'b0;
-          queue_last_next[entry] = return_last;
-          queue_valid_next[entry] = 1'b1;
-        end
+      if (return_valid && (3'(entry) + 3'd1 == queue_count)) begin
+        shift_data[entry] = beat_low;
+        shift_first[entry] = return_first;
+        shift_last[entry] = 1'b0;
+        shift_valid[entry] = 1'b1;
       end
+      if (return_valid && (3'(entry) == queue_count)) begin
+        shift_data[entry] = beat_high;
+        shift_first[entry] = 1'b0;
+        shift_last[entry] = return_last;
+        shift_valid[entry] = 1'b1;
+      end
+
+      queue_data_next[entry] = pop ? shift_data[entry] : hold_data[entry];
+      queue_first_next[entry] = pop ? shift_first[entry] : hold_first[entry];
+      queue_last_next[entry] = pop ? shift_last[entry] : hold_last[entry];
+      queue_valid_next[entry] = pop ? shift_valid[entry] : hold_valid[entry];
     end
   end
 
