@@ -1,0 +1,21 @@
+# Command lines of the synthesis, layout, simulation and equivalence tools
+
+SYNTHESIS_TOOL := gatesyn
+LAYOUT_TOOL := laypnr
+SIMULATOR := poppy
+EQUIVALENCE_TOOL := eqcheck
+
+# Synthesis: $(call synthesize,OUT_DIR,RTL_FILES)
+synthesize = $(SYNTHESIS_TOOL) tools/synth.tcl $(1) $(2)
+
+# One layout step: $(call layout_step,SCRIPT)
+layout_step = $(LAYOUT_TOOL) -exit $(1)
+
+# Simulation: $(call simulate,FILE_LIST,TOP,SEED)
+simulate = $(SIMULATOR) sim -f $(1) --top $(2) --seed $(3)
+
+# Equivalence: $(call prove,JOB_FILE)
+prove = $(EQUIVALENCE_TOOL) --config $(1)
+
+# Versions, for the stamps of the flow
+tool_versions = $(shell $(SYNTHESIS_TOOL) --version; $(LAYOUT_TOOL) --version)
