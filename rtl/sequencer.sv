@@ -219,7 +219,14 @@ module sequencer #(
     end
   end
   assign drain_set_select = set_draining;
-  assign core_busy = (occupancy != 2'd0) || !(&gram_free) || !(&set_free);
+  // busy crosses to the APB side, so it leaves from a register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      core_busy <= 1'b0;
+    end else begin
+      core_busy <= (occupancy != 2'd0) || !(&gram_free) || !(&set_free);
+    end
+  end
 
   // events from the factor, solve and drain
   logic        load_begin;

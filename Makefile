@@ -1,0 +1,40 @@
+# Markermeer-MMSE: tests, layout and sign-off
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := ci
+BUILD := build
+SIGNOFF := signoff run signoff/mmse.toml
+
+include flow/flow.mk
+
+.PHONY: ci model cases bench function xprop early vt-mix signoff
+
+# What CI runs on every landing
+ci: model function place early xprop
+
+# Reference model self-test and the bench vectors it writes
+model:
+	python3 -m pytest model -q
+	python3 model/factor_schedule.py > $(BUILD)/factor_schedule.txt || (cat $(BUILD)/factor_schedule.txt; exit 1)
+	@tail -2 $(BUILD)/factor_schedule.txt
+
+cases:
+	python3 model/make_cases.py
+
+# Bench on the RTL, then mutants
+bench:
+	$(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+function:
+	$(SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+
+# Four-state check: no control output unknown after reset
+xprop:
+	tests/xprop/run.sh
+
+# Constraints and taps of the placed design
+early: place
+	$(SIGNOFF) --early $(MMSE_BUILD)/place.def --out $(BUILD)/signoff/early
+
+vt-mix:
+	python3 scripts/vt_mix.py $(MMSE_BUILD)/final.def $(MMSE_BUILD)/reports/vt_mix.rpt

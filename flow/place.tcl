@@ -1,0 +1,59 @@
+# Placement of mmse: global placement, scan chains, repair and legalization
+
+source flow/settings.tcl
+source flow/libraries.tcl
+set_thread_count $threads
+
+read_db $build_dir/floorplan.odb
+read_sdc constraints/flow.sdc
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# Global placement
+# A first pass with the pins free, then the pins again beside the cells that
+# use them, under the floorplan's side, group and mirror constraints that the
+# database keeps, then the timing-driven pass.
+global_placement -skip_io -density $place_density
+place_pins -hor_layers $pin_layers_west_east -ver_layers $pin_layers_north_south
+global_placement -timing_driven -density $place_density
+write_db $build_dir/global_place.odb
+
+source flow/scan_stitch.tcl
+
+# Repair and legalization
+# Setup repair runs twice: the first pass stops early while the worst path is
+# still far off, and the second closes what is then within reach.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+optimize_mirroring
+check_placement
+
+# Column regions
+# They only steer placement. Clock tree buffers and later repairs join no
+# region and would find rows only outside all of them, so the column regions
+# go once the cells are legal. The bus stages keep theirs.
+foreach group [$block getGroups] {
+    if {![string match column_* [$group getName]]} continue
+    set region [$group getRegion]
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+}
+
+# Results
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+write_db $build_dir/place.odb
+write_def $build_dir/place.def
