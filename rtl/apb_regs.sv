@@ -187,9 +187,8 @@ module apb_regs #(
     end
   end
 
-  // Read data
-  // Read data and the error flag are taken in the setup phase, so both come from
-  // registers in the access phase.
+  // Read data, decoded in the access phase so that an access right after the reset sees
+  // the registers as they are then
   always_comb begin
     read_value = '0;
     address_error = 1'b0;
@@ -206,14 +205,7 @@ module apb_regs #(
     endcase
   end
 
-  always_ff @(posedge apb_clk) begin
-    if (!apb_rst_n) begin
-      apb_prdata <= '0;
-      apb_pslverr <= 1'b0;
-    end else if (apb_psel && !apb_penable) begin
-      apb_prdata <= apb_pwrite ? 32'd0 : read_value;
-      apb_pslverr <= address_error;
-    end
-  end
+  assign apb_prdata = (access && !apb_pwrite) ? read_value : 32'd0;
+  assign apb_pslverr = access && address_error;
 
 endmodule

@@ -62,7 +62,6 @@ module in_link (
   logic         hold_valid;
   logic [63:0]  hold_data;
   logic         dropping;
-  logic [1:0]   settle;
   logic         head_valid;
   logic         head_first;
   logic [127:0] head_data;
@@ -155,9 +154,9 @@ module in_link (
   assign head_data = skid_data[0];
   assign last_h = h_beat == 8'(H_BEATS - 1);
 
-  // The sequencer updates rx_free a cycle after it sees a pulse, and our pulses leave a
-  // cycle after the decision, so a start waits out two cycles after any pulse.
-  assign can_start = head_valid && head_first && !active && !hold_valid && rx_free && accept && (settle == 2'b00);
+  // A start follows the previous one by at least three cycles (a cut waits for the hold
+  // register), so rx_free may trail rx_start by up to two cycles.
+  assign can_start = head_valid && head_first && !active && !hold_valid && rx_free && accept;
   assign cut = head_valid && head_first && active && !hold_valid;
   assign drop = head_valid && !head_first && !active;
   assign take_g = head_valid && !head_first && active && g_phase && !hold_valid;
@@ -174,9 +173,7 @@ module in_link (
       hold_valid <= 1'b0;
       hold_data <= '0;
       dropping <= 1'b0;
-      settle <= '0;
     end else begin
-      settle <= {settle[0], can_start | cut | (take_h & last_h)};
       hold_valid <= can_start | take_g;
       if (can_start || take_g) begin
         hold_data <= head_data[127:64];

@@ -374,9 +374,12 @@ module mmse #(
 
     assign gram_read_data[buffer*64 +: 64] = gram_data[buffer];
 
-    // one writer a cycle on each macro
+    // one writer a cycle, and no read meeting a write on one word
     assert property (@(posedge clk) disable iff (!core_rst_n) !(receive_write && factor_write))
       else $error("Gram buffer %0d: receive and factor write in one cycle", buffer);
+    assert property (@(posedge clk) disable iff (!core_rst_n)
+      !(gram_read_enable[buffer] && write_enable && (gram_read_address[buffer*7 +: 7] == write_address)))
+      else $error("Gram buffer %0d: read and write of word %0d in one cycle", buffer, write_address);
   end
 
   // channel sets, macro m of each set serves lanes 2m and 2m+1
@@ -418,7 +421,10 @@ module mmse #(
 
       assign set_data[set][macro*64 +: 64] = read_data;
 
-      // one writer and one reader a cycle on each macro
+      // one writer and one reader a cycle, and no read meeting a write on one word
+      assert property (@(posedge clk) disable iff (!core_rst_n)
+        !(read_enable && write_enable && (read_address == write_address)))
+        else $error("set %0d macro %0d: read and write of word %0d in one cycle", set, macro, write_address);
       assert property (@(posedge clk) disable iff (!core_rst_n) !(receive_write && solve_write))
         else $error("set %0d macro %0d: receive and solve write in one cycle", set, macro);
       assert property (@(posedge clk) disable iff (!core_rst_n) !(drain_read_here && solve_read_here))

@@ -19,7 +19,8 @@ module reset_sync (
     end
   end
 
-  // In scan the reset port drives the domain directly, so the tester controls it
-  assign rst_n_out = scan_mode ? rst_n_in : second_stage;
+  // Test mode holds the domain out of reset, and the raw reset reaches nothing but these two
+  // flops, because a mux here keeps a consensus term from the reset port into the design.
+  assign rst_n_out = second_stage || scan_mode;
 
 endmodule

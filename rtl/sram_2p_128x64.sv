@@ -22,10 +22,4 @@ module sram_2p_128x64 (
     .wmask_in (write_mask)
   );
 
-  // Read meeting a write on one word
-  // The enables are compared with === so that unknown enables before reset do not fire.
-  read_write_collision : assert property (
-    @(posedge clk) !((read_enable === 1'b1) && (write_enable === 1'b1) && (read_address == write_address))
-  ) else $error("sram_2p_128x64: read and write of word %0d in one cycle", read_address);
-
 endmodule

@@ -34,7 +34,7 @@ module fakeregfile_128x64 (
   // An unknown enable or mask bit leaves x in the bits that it may have written.
   always @(posedge wclk) begin
     if (wen_in !== 1'b0) begin
-      if ($isunknown(waddr_in)) begin
+      if ((^waddr_in) === 1'bx) begin
         for (int word = 0; word < 128; word++) begin
           words[word] <= 'x;
         end
