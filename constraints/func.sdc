@@ -10,7 +10,7 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # Scan shifting is idle in normal operation, so the scan multiplexers and the
 # clock gates' test enables are held at their functional value.
 set_case_analysis 0 [get_ports scan_en]
-# The test mode bypasses the reset synchronizers; it is off in normal operation.
+# The test mode holds the synchronized resets inactive; it is off in normal operation.
 set_case_analysis 0 [get_ports scan_mode]
 
 # Boundary

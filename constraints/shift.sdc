@@ -10,7 +10,7 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # Scan held on
 # Shift mode: every scan flop takes its scan input, and the clock gates are held open.
 set_case_analysis 1 [get_ports scan_en]
-# Shift mode: the reset synchronizers are bypassed, so the tester controls the resets.
+# Shift mode: the synchronized resets are held inactive while the chains shift.
 set_case_analysis 1 [get_ports scan_mode]
 
 # Boundary

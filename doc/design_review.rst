@@ -42,7 +42,7 @@ when the test or run that covers it has passed in full.
        one element a cycle to the Gram buffer. The specification gives the
        bandwidth of each macro port.
      - ``+test=workload`` with ``in_valid`` held at 1; ``+test=stalls``;
-       assertions in ``sram_2p_128x64`` (read meeting a write on one word)
+       assertions in the top on every macro (read meeting a write on one word)
        and in the top (at most one write source per macro per cycle)
      - open
    * - R3

@@ -88,10 +88,11 @@ arrive in beat 34.
 
 G is taken at half rate. After each G beat is taken, ``in_ready`` is 0 for one
 cycle, so the 34 G beats take at least 68 cycles and a whole subband at least
-324 cycles. Before beat 0 of a subband, ``in_ready`` stays 0 until one Gram
-buffer and one channel set are free and ``accept`` is 1 as seen through its
-synchronizer. This holds whatever ``in_first`` is, because ``in_ready`` is
-registered.
+324 cycles. A subband starts only when one Gram buffer and one channel set
+are free and ``accept`` is 1 as seen through its synchronizer. ``in_ready`` is
+a register and cannot look at the beat on offer, so while a start waits the
+link still takes beat 0 into its buffer and then holds ``in_ready`` at 0 until
+the subband starts. No beat is lost.
 
 ``in_ready`` falls as soon as ``rst_n`` falls, so a beat offered in the cycle
 in which the reset is asserted is not taken. It stays 0 until the third
@@ -282,7 +283,7 @@ the outcome depends on their order, the table gives it.
      - outcome
    * - A read and a write of one macro word in one cycle
      - Does not happen by schedule. The data read would be undefined, and an
-       assertion in ``sram_2p_128x64`` fails on it.
+       assertion in the top fails on it for every macro.
    * - Two write sources for one macro in one cycle
      - Does not happen. An assertion in the top allows at most one write
        source per macro per cycle.
@@ -307,11 +308,12 @@ the outcome depends on their order, the table gives it.
      - One element a cycle in the order of the factor timeline, which is
        checked so that no result buffer overflows.
    * - A subband arrives while the rotation is full
-     - ``in_ready`` is 0 on its beat 0 until a Gram buffer and a channel set
-       are free. No beat is lost.
+     - Beat 0 is taken into the link buffer, and ``in_ready`` then stays 0
+       until a Gram buffer and a channel set are free. No beat is lost.
    * - ``accept`` is cleared in the middle of a subband
      - The subband is received, factored, solved and drained. The next
-       subband waits with ``in_ready`` at 0 on its beat 0. The new value
+       subband waits in the link with its beat 0 taken and ``in_ready`` at 0.
+       The new value
        reaches the core two to three ``clk`` cycles after the write, and a
        subband whose beat 0 is taken before that runs to the end.
    * - A beat with ``in_first`` at 1 cuts a subband while ``accept`` is 0

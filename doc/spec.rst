@@ -182,7 +182,7 @@ words of 64 bits, both ports on ``clk``, each behind the wrapper
 ``sram_2p_128x64``. A read returns the word at the read address one cycle
 later. A write with a bit mask writes only the masked bits. A read of a word
 in the cycle that it is written returns an undefined value. The schedule never
-does that, and an assertion in the wrapper checks it.
+does that, and an assertion on every macro in the top checks it.
 
 =============  =====  ===================================================================
 memory         count  word layout
@@ -208,7 +208,7 @@ arithmetic.
 
 * Receive starts a subband only when one Gram buffer and one channel set are
   both free and no received subband is still waiting for its factor or solve.
-  Until then the first beat waits and ``in_ready`` stays low. Because of this
+  Until then the first beat waits in the link and ``in_ready`` stays low. Because of this
   rule every busy state is held by at most one buffer, so the roles never need
   an order between buffers.
 * The factor starts on a received Gram buffer once no other factor is running
@@ -253,8 +253,8 @@ factor column      ``recip``               pivot capture, normalize, seed table,
                                            critical-element scaler, exponent tracking, fault
 sequencer          ``sequencer``           rotation, load path, factor and solve issue, broadcast,
                                            result path to the Gram buffer
-output link        ``wt_link``             drain of the draining set, zeroes a faulty subband, 2-entry
-                                           skid buffer at the east pins
+output link        ``wt_link``             drain of the draining set, zeroes a faulty subband, 4-entry
+                                           beat queue whose head drives the east pins
 pass-through bus   ``bus_pipe``            two register stages with no reset, never stalled
 APB slave          ``apb_regs``            identification, control, sticky status, counters, crossings
 wrappers           ``sram_2p_128x64``,     the only modules that name kit cells or macros
@@ -418,8 +418,10 @@ Output link
 The weight link sends 256 beats a subband in the order of H^H: beat 16k + j
 holds w for row k, columns 4j to 4j+3. ``wt_first`` marks beat 0, and
 ``wt_exp``, ``wt_fault`` and ``wt_clip`` hold for every beat of the subband.
-The drain reads one set word every two beats, and a 2-entry skid buffer at
-the east pins keeps full rate under ``wt_ready``.
+The drain reads one set word every two beats into a 4-entry beat queue whose
+head drives the east pins from registers. Two entries cannot cover the read
+latency at full rate, so the queue has four, and the drain reads a word only
+when the queue can hold its two beats.
 
 Pass-through bus
 ----------------
@@ -486,3 +488,6 @@ with ``scan_en`` and ``scan_mode`` held at 1. In ``func`` both are 0. Scan
 is full scan with eight chains: chains 0 to 6 on ``clk`` and chain 7 on
 ``apb_clk``, stitched by location after global placement. No chain ends on a
 synchronizer's first stage. The clock gates' test enable is ``scan_en``.
+``scan_mode`` holds both synchronized resets inactive, so each domain's reset
+is tested through the scan chains and the raw reset ports reach nothing but
+the synchronizer flops.

@@ -65,7 +65,7 @@ reason = "each reset is asserted asynchronously and released through reset_sync 
 scheme = "other"
 from = ["rst_n", "apb_rst_n"]
 modes = ["shift"]
-reason = "scan_mode bypasses the reset synchronizers, so the tester drives each domain's reset straight and holds it while shifting"
+reason = "scan_mode holds both synchronized resets inactive while shifting, so the reset ports reach only the synchronizer flops, whose outputs are forced"
 
 # Event handshake between clk and apb_clk
 [[crossing]]
