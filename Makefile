@@ -7,10 +7,10 @@ SIGNOFF := signoff run signoff/mmse.toml
 
 include flow/flow.mk
 
-.PHONY: ci model cases bench function xprop early vt-mix signoff
+.PHONY: ci model cases bench function xprop early equiv vt-mix
 
 # What CI runs on every landing
-ci: model function place early xprop
+ci: model function place early xprop equiv
 
 # Reference model self-test and the bench vectors it writes
 model:
@@ -38,3 +38,10 @@ early: place
 
 vt-mix:
 	python3 scripts/vt_mix.py $(MMSE_BUILD)/final.def $(MMSE_BUILD)/reports/vt_mix.rpt
+
+# Placed netlist against the RTL. A miss fails unless signoff/pending lists it
+# under mmse-equiv.
+equiv: place
+	MMSE_STAGE=place $(call layout_step,flow/write_netlist.tcl) > $(MMSE_BUILD)/logs/write_netlist.log 2>&1
+	$(call prove_netlist,$(MMSE_BUILD)/place.v,$(abspath $(BUILD))/equiv) || \
+		(grep -q "^mmse-equiv " signoff/pending && echo "listed miss: mmse-equiv, see signoff/pending")

@@ -19,3 +19,6 @@ prove = $(EQUIVALENCE_TOOL) --config $(1)
 
 # Versions, for the stamps of the flow
 tool_versions = $(shell $(SYNTHESIS_TOOL) --version; $(LAYOUT_TOOL) --version)
+
+# Equivalence of a netlist with the RTL: $(call prove_netlist,NETLIST,WORK_DIR)
+prove_netlist = python3 tools/equiv.py $(1) $(2)
