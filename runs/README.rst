@@ -1,0 +1,19 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at the slow corner
+(SS) in ``func`` with 5% derates and the setup uncertainty. Placement times
+with ideal clocks and estimated wires. Area is the standard-cell area of the
+scan netlist without the 15 register files (4,213 um2).
+
+=====  ==========================  ============  ========  ==========  ========  ========  =====  ===========  ==========
+run    record                      stage         WNS ps    TNS ps      hold ps   overflow  DRC    area um2     RTL commit
+=====  ==========================  ============  ========  ==========  ========  ========  =====  ===========  ==========
+1      `first placement`_          placement     -176.5    -66,764     10.3      n/a       n/a    12,798       0330fe1
+2      `pipelined multipliers`_    placement     +23.4     0           13.0      n/a       n/a    14,055       92c03bd
+3      `reset and APB fixes`_      placement     +26.3     0           10.2      n/a       n/a    14,134       598ccc8
+=====  ==========================  ============  ========  ==========  ========  ========  =====  ===========  ==========
+
+.. _first placement: first_placement.rst
+.. _pipelined multipliers: pipelined_multipliers.rst
+.. _reset and APB fixes: reset_and_apb.rst
