@@ -30,7 +30,7 @@ when the test or run that covers it has passed in full.
      - four-state simulation with no control output unknown after reset;
        ``+test=core_reset`` and ``+test=both_resets`` at minimum length from
        a random start state
-     - open
+     - passes: reset check and +test=both_resets (commit 6c8033b)
    * - R2
      - A G beat is two words of one Gram macro, so G at full rate needs 68
        writes in 34 cycles through one write port and overruns the skid
@@ -44,7 +44,7 @@ when the test or run that covers it has passed in full.
      - ``+test=workload`` with ``in_valid`` held at 1; ``+test=stalls``;
        assertions in the top on every macro (read meeting a write on one word)
        and in the top (at most one write source per macro per cycle)
-     - open
+     - passes: +test=workload and +test=stalls with the assertions (commit 6c8033b)
    * - R3
      - From a pivot's final sum to the first use of l_{i+1,i} took 18 to 19
        cycles against the limit of 16. The count stopped at the broadcast
@@ -56,7 +56,7 @@ when the test or run that covers it has passed in full.
        cycles.
      - assertion in the sequencer (pivot chain at most 16 cycles); placed
        timing at SS
-     - open
+     - assertion passes in every bench run; placed timing met at SS; routed timing open
    * - R4
      - Copying G into the lane factor stores went through the broadcast and
        took 136 issue slots, for 2,496 cycles a subband and 2.5% margin.
@@ -64,7 +64,7 @@ when the test or run that covers it has passed in full.
      - A 64-bit load path from the factor's Gram buffer fills the lane stores
        in 68 cycles without issue slots.
      - ``+test=workload``, ``FIGURE subband_cycles`` at most 2,560
-     - open
+     - passes: FIGURE subband_cycles 2414 (commit 6c8033b)
    * - R5
      - If 8 lanes came out at 85,000 cells, picking the count nearest 78,000
        cells would give 7 lanes. Seven lanes need 10 column groups (2,710
@@ -75,7 +75,7 @@ when the test or run that covers it has passed in full.
        of 8 lanes.
      - first synthesis run, recorded in the run table with its cell count
        and ``LANES``
-     - open
+     - closed: first synthesis 82,116 cells, LANES 8 (runs/)
    * - R6
      - The back substitution's scaling term r_i y_i must be shifted by the
        exponent of r_i before it is added to terms of fixed scale. Inside the
@@ -87,7 +87,7 @@ when the test or run that covers it has passed in full.
        fixed amount.
      - ``+test=directed`` (pivots across the exponent range); placed timing
        of the lane at SS
-     - open
+     - passes: +test=directed; placed timing met at SS; routed timing open
    * - R7
      - A positive definite G with d_1 = 2 gives l_21 = 50. With full-scale H^H
        rows the intermediate reaches y_{1,63} = -64,510, almost twice full
@@ -99,7 +99,7 @@ when the test or run that covers it has passed in full.
        and the sticky ``clip`` bit.
      - ``+test=directed`` (L overflow, intermediate overflow), bit for bit
        against the model with ``wt_clip`` expected; model self-test
-     - open
+     - passes: +test=directed, clip expected and seen
    * - R8
      - ``rst_n`` falls 300 ps after an edge in beat 150 with ``in_ready`` at
        1. The sender counts the beat at the next edge, but the writer resets
@@ -111,7 +111,7 @@ when the test or run that covers it has passed in full.
        integration notes state the reset timing that the SoC keeps.
      - ``+test=core_reset`` and ``+test=apb_reset``, with the reset asserted
        in each cycle of a transfer; ``+test=both_resets``
-     - open
+     - passes: +test=core_reset and +test=apb_reset (commit 6c8033b)
    * - R9
      - A core reset of N cycles during fronthaul traffic held
        ``bus_out_valid`` low for N+2 cycles. The bus has a fixed latency and
@@ -121,7 +121,7 @@ when the test or run that covers it has passed in full.
        later in any reset state.
      - ``+test=bus``, with each reset asserted during bus traffic and each
        beat checked two cycles later
-     - open
+     - passes: +test=bus (commit 6c8033b)
    * - R10
      - The kit's macro view charges 1.345 pJ per clock edge (6.6 mW a macro
        at full rate), and sign-off adds the locked per-macro power on top. The
@@ -132,7 +132,7 @@ when the test or run that covers it has passed in full.
        its internal power groups and with its timing unchanged, and charge
        1.2 mW per macro. The integration notes state this.
      - sign-off power and IR checks
-     - open
+     - open: power and ir not run
    * - N1
      - Charging the whole clock insertion delay against the output budgets
        left too little time on ``bus_out_*``.
@@ -143,7 +143,7 @@ when the test or run that covers it has passed in full.
        of it with no useful skew, and the clock pin moved to the middle of
        the north edge to shorten the tree.
      - placed timing at SS; sign-off port budget and skew checks
-     - open
+     - open: port-register skew needs a clock tree
    * - S1
      - Forward row 0 had no row-step, so y_0 kept the scale of H^H while rows
        1 to 15 of the intermediate carry one guard bit. Later rows read y_0
@@ -153,4 +153,4 @@ when the test or run that covers it has passed in full.
        the intermediate. It costs 8 cycles a subband, for 2,368 issue cycles
        in all.
      - ``+test=directed``, subband ``row-0 scale``; model self-test
-     - open
+     - passes: +test=directed and the model self-test (commit 6c8033b)
