@@ -1,0 +1,39 @@
+# Detailed routing of mmse, then the router's checks and extraction
+
+source flow/settings.tcl
+source flow/route_settings.tcl
+source flow/corners.tcl
+set_thread_count $threads
+
+read_db $build_dir/global_route.odb
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use_cells
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc constraints/flow.sdc
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Routes
+lassign $detailed_route_layers bottom_layer top_layer
+detailed_route -output_drc $build_dir/reports/route_drc.rpt \
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+
+# Checks
+# The kit has no antenna rules, so check_antennas must find nothing; it
+# still runs, so that a rule deck with them would be seen.
+drt::check_drc -output_file $build_dir/reports/route_check.rpt
+set check [open $build_dir/reports/route_check.rpt]
+puts "Router violations: [regexp -all -line {^violation type} [read $check]]"
+close $check
+puts "Wiring faults: [check_wiring]"
+puts "Antenna violations: [check_antennas -report_file $build_dir/reports/antenna.rpt]"
+
+# Results
+# The database and the DEF go out before extraction, which drops the
+# router's patches.
+write_db $build_dir/route.odb
+write_def $build_dir/route.def
+extract_parasitics -ext_model_file $rc_rules
+write_spef $build_dir/route.spef

@@ -1,0 +1,38 @@
+# Settings of the clock tree, routing and finishing stages
+
+if {[info exists env(MMSE_THREADS)]} {
+    set threads $env(MMSE_THREADS)
+}
+
+# Clock tree
+# The tree is built of LVT buffers, which keep the insertion short, and its
+# wires are priced as M5, where the tree will be routed.
+set clock_wire_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_macro_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 25
+set clock_max_slew 50
+
+# Repair after the tree
+# The register files need 50 ps of hold at every corner and have a typical
+# view only, so we keep a few picoseconds more than the uncertainty in hand.
+set hold_margin 10
+set setup_margin 5
+
+# Routing
+# The macro stacks leave only M6 for east-west wires across them, and M6
+# carries no pins, so it keeps more of its tracks than the lower layers.
+set global_route_adjustments {M2-M5 0.25 M6-M7 0.10}
+set detailed_route_layers {M2 M7}
+
+# Repair on the routed database
+# Sign-off extracts afresh, so the routed database keeps a little setup slack
+# in hand.
+set eco_setup_margin 10
+set eco_hold_margin 5
+
+# Finish
+# A gap between cells takes fill of the same threshold flavour.
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set rc_rules $platform_dir/rcx_patterns.rules
