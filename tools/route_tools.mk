@@ -1,0 +1,21 @@
+# Command lines of the open tools beside layout: OpenROAD for checks on a
+# DEF and for pictures, KLayout's Python for the GDS
+
+OPENROAD := openroad
+KLAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
+
+# A check on a DEF: $(call open_layout_step,SCRIPT)
+open_layout_step = $(OPENROAD) -no_init -exit $(1)
+
+# A picture of a DEF: $(call picture_step,SCRIPT)
+picture_step = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit $(1)
+
+# The GDS: $(call merge_gds,DEF,GDS)
+merge_gds = $(KLAYOUT_PYTHON) flow/merge_gds.py $(1) $(2) \
+	--tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	$(foreach lef,asap7_tech_1x_201209 asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeregfile_128x64,--lef $(FLOW_HOME)/platforms/asap7/lef/$(lef).lef) \
+	$(foreach flavour,R L SL,--cells $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
+	--allow-empty 'fakeregfile_.*'
+
+# Versions, for the stamps of the stages after placement
+open_tool_versions = $(shell $(OPENROAD) -version; $(KLAYOUT_PYTHON) -c 'import klayout.db; print(klayout.db.__version__)')
