@@ -1,8 +1,16 @@
-# Command lines of the open tools beside layout: OpenROAD for checks on a
-# DEF and for pictures, KLayout's Python for the GDS
+# Command lines of the stages after placement: the clock tree step's own
+# options, OpenROAD for checks on a DEF and for pictures, KLayout's Python
+# for the GDS
 
 OPENROAD := openroad
 KLAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
+
+# The clock tree step: $(call tree_step,SCRIPT)
+# The tree builder spends skew on timing unless it is bounded, and bounds
+# skew and slew by options that OpenROAD lacks: 25 ps of skew, which keeps
+# the port registers well inside their 30 ps, and 50 ps of slew at the
+# registers.
+tree_step = MMSE_TREE_OPTIONS='-max_skew 25 -max_slew 50' $(call layout_step,$(1))
 
 # A check on a DEF: $(call open_layout_step,SCRIPT)
 open_layout_step = $(OPENROAD) -no_init -exit $(1)
