@@ -17,9 +17,9 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 # Register file clock pins
-# The tree builder puts macros on a tree of their own, which clocks them far
-# ahead of their flops. Their clock pins come off the clock net here and go
-# back onto the register tree once it is built.
+# We take them off the clock net before the tree and hang them on the
+# register tree once it is built, so that the tree builder does not balance
+# the macros apart from the flops around them.
 set macro_clock_terms {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -31,8 +31,9 @@ foreach inst [$block getInsts] {
 }
 
 # Tree
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -no_inverters \
-    -max_skew $clock_max_skew -max_slew $clock_max_slew
+# Bounds on the tree's skew and slew are options of the layout tool's own,
+# which the tool layer hands over in MMSE_TREE_OPTIONS.
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$env(MMSE_TREE_OPTIONS)
 report_cts
 
 # Leaf nets of the free-running clock

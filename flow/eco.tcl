@@ -37,14 +37,8 @@ check_placement
 global_route -end_incremental
 
 # Routes of the changed nets
-lassign $detailed_route_layers bottom_layer top_layer
-detailed_route -output_drc $build_dir/reports/eco_drc.rpt \
-    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
-drt::check_drc -output_file $build_dir/reports/eco_check.rpt
-set check [open $build_dir/reports/eco_check.rpt]
-puts "Router violations: [regexp -all -line {^violation type} [read $check]]"
-close $check
-puts "Wiring faults: [check_wiring]"
+set route_report eco
+source flow/detailed_route.tcl
 puts "Antenna violations: [check_antennas -report_file $build_dir/reports/eco_antenna.rpt]"
 
 # Results

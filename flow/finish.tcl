@@ -11,6 +11,7 @@ filler_placement $filler_cells
 global_connect
 check_placement
 
+# Supply pins
 set block [ord::get_db_block]
 set unconnected 0
 foreach inst [$block getInsts] {

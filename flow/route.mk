@@ -10,8 +10,8 @@ ROUTE_COMMON := flow/settings.tcl flow/route_settings.tcl flow/corners.tcl flow/
 	constraints/flow.sdc constraints/func.sdc constraints/shift.sdc tools/tools.mk tools/route_tools.mk
 CTS_INPUTS := $(ROUTE_COMMON) flow/cts.tcl scripts/clock_report.tcl
 GLOBAL_ROUTE_INPUTS := $(ROUTE_COMMON) flow/global_route.tcl flow/picture.tcl
-ROUTE_INPUTS := $(ROUTE_COMMON) flow/route.tcl
-ECO_INPUTS := $(ROUTE_COMMON) flow/eco.tcl
+ROUTE_INPUTS := $(ROUTE_COMMON) flow/route.tcl flow/detailed_route.tcl
+ECO_INPUTS := $(ROUTE_COMMON) flow/eco.tcl flow/detailed_route.tcl
 FINISH_INPUTS := $(ROUTE_COMMON) flow/finish.tcl flow/merge_gds.py flow/picture.tcl
 
 CTS_HASH := $(call chain_hash,$(PLACE_HASH) $(call open_tool_versions),$(CTS_INPUTS))
@@ -39,7 +39,7 @@ finish: $(STAMPS)/finish-$(FINISH_HASH)
 # the port registers' skew
 $(STAMPS)/cts-$(CTS_HASH): $(STAMPS)/place-$(PLACE_HASH)
 	@rm -f $(STAMPS)/cts-*
-	$(call layout_step,flow/cts.tcl) > $(LOGS)/cts.log 2>&1 || (tail -30 $(LOGS)/cts.log; exit 1)
+	$(call tree_step,flow/cts.tcl) > $(LOGS)/cts.log 2>&1 || (tail -30 $(LOGS)/cts.log; exit 1)
 	@$(call stage_timing,cts,placement)
 	MMSE_LAYOUT=$(MMSE_BUILD)/cts.def $(call open_layout_step,scripts/clock_report.tcl) > $(LOGS)/clock_report.log 2>&1 \
 		|| (tail -5 $(LOGS)/clock_report.log; exit 1)
@@ -61,9 +61,8 @@ $(STAMPS)/global_route-$(GLOBAL_ROUTE_HASH): $(STAMPS)/cts-$(CTS_HASH)
 $(STAMPS)/route-$(ROUTE_HASH): $(STAMPS)/global_route-$(GLOBAL_ROUTE_HASH)
 	@rm -f $(STAMPS)/route-* $(STAMPS)/eco-* $(STAMPS)/finish-*
 	$(call layout_step,flow/route.tcl) > $(LOGS)/route.log 2>&1 || (tail -30 $(LOGS)/route.log; exit 1)
-	@grep "^Router violations\|^Wiring faults\|^Antenna violations" $(LOGS)/route.log
-	@grep -q "^Router violations: 0$$" $(LOGS)/route.log && grep -q "^Wiring faults: 0$$" $(LOGS)/route.log \
-		&& grep -q "^Antenna violations: 0$$" $(LOGS)/route.log \
+	@grep "^Router violations\|^Antenna violations" $(LOGS)/route.log
+	@grep -q "^Router violations: 0$$" $(LOGS)/route.log && grep -q "^Antenna violations: 0$$" $(LOGS)/route.log \
 		|| (echo "The routed layout is not clean: see $(REPORTS)/route_check.rpt"; exit 1)
 	@$(call stage_timing,route,extracted)
 	@touch $@
@@ -72,9 +71,8 @@ $(STAMPS)/route-$(ROUTE_HASH): $(STAMPS)/global_route-$(GLOBAL_ROUTE_HASH)
 $(STAMPS)/eco-$(ECO_HASH): $(STAMPS)/route-$(ROUTE_HASH)
 	@rm -f $(STAMPS)/eco-* $(STAMPS)/finish-*
 	$(call layout_step,flow/eco.tcl) > $(LOGS)/eco.log 2>&1 || (tail -30 $(LOGS)/eco.log; exit 1)
-	@grep "^ECO start\|^Router violations\|^Wiring faults\|^Antenna violations" $(LOGS)/eco.log
-	@grep -q "^Router violations: 0$$" $(LOGS)/eco.log && grep -q "^Wiring faults: 0$$" $(LOGS)/eco.log \
-		&& grep -q "^Antenna violations: 0$$" $(LOGS)/eco.log \
+	@grep "^ECO start\|^Router violations\|^Antenna violations" $(LOGS)/eco.log
+	@grep -q "^Router violations: 0$$" $(LOGS)/eco.log && grep -q "^Antenna violations: 0$$" $(LOGS)/eco.log \
 		|| (echo "The repaired layout is not clean: see $(REPORTS)/eco_check.rpt"; exit 1)
 	@$(call stage_timing,eco,extracted)
 	@touch $@

@@ -15,19 +15,11 @@ read_sdc constraints/flow.sdc
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Routes
-lassign $detailed_route_layers bottom_layer top_layer
-detailed_route -output_drc $build_dir/reports/route_drc.rpt \
-    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
-
-# Checks
+# Routes and checks
 # The kit has no antenna rules, so check_antennas must find nothing; it
 # still runs, so that a rule deck with them would be seen.
-drt::check_drc -output_file $build_dir/reports/route_check.rpt
-set check [open $build_dir/reports/route_check.rpt]
-puts "Router violations: [regexp -all -line {^violation type} [read $check]]"
-close $check
-puts "Wiring faults: [check_wiring]"
+set route_report route
+source flow/detailed_route.tcl
 puts "Antenna violations: [check_antennas -report_file $build_dir/reports/antenna.rpt]"
 
 # Results

@@ -1,5 +1,6 @@
 # Settings of the clock tree, routing and finishing stages
 
+# Threads
 if {[info exists env(MMSE_THREADS)]} {
     set threads $env(MMSE_THREADS)
 }
@@ -11,12 +12,11 @@ set clock_wire_layer M5
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_macro_buffer BUFx12f_ASAP7_75t_L
-set clock_max_skew 25
-set clock_max_slew 50
 
 # Repair after the tree
-# The register files need 50 ps of hold at every corner and have a typical
-# view only, so we keep a few picoseconds more than the uncertainty in hand.
+# Hold is repaired to 10 ps, so that it stays met once the wires are
+# extracted, also at the register files, which need 50 ps of hold and have a
+# typical view only.
 set hold_margin 10
 set setup_margin 5
 
@@ -25,6 +25,7 @@ set setup_margin 5
 # carries no pins, so it keeps more of its tracks than the lower layers.
 set global_route_adjustments {M2-M5 0.25 M6-M7 0.10}
 set detailed_route_layers {M2 M7}
+set detailed_route_calls 6
 
 # Repair on the routed database
 # Sign-off extracts afresh, so the routed database keeps a little setup slack
