@@ -57,13 +57,16 @@ $(STAMPS)/global_route-$(GLOBAL_ROUTE_HASH): $(STAMPS)/cts-$(CTS_HASH)
 		|| (tail -5 $(LOGS)/congestion_picture.log; exit 1)
 	@touch $@
 
+# A stage passes only with no router or antenna violation: $(call require_clean,STAGE)
+require_clean = grep -q "^Router violations: 0$$" $(LOGS)/$(1).log && grep -q "^Antenna violations: 0$$" $(LOGS)/$(1).log \
+	|| (echo "The $(1) layout is not clean: see $(REPORTS)/$(1)_check.rpt"; exit 1)
+
 # Detailed routing, the router's checks and extracted timing
 $(STAMPS)/route-$(ROUTE_HASH): $(STAMPS)/global_route-$(GLOBAL_ROUTE_HASH)
 	@rm -f $(STAMPS)/route-* $(STAMPS)/eco-* $(STAMPS)/finish-*
 	$(call layout_step,flow/route.tcl) > $(LOGS)/route.log 2>&1 || (tail -30 $(LOGS)/route.log; exit 1)
 	@grep "^Router violations\|^Antenna violations" $(LOGS)/route.log
-	@grep -q "^Router violations: 0$$" $(LOGS)/route.log && grep -q "^Antenna violations: 0$$" $(LOGS)/route.log \
-		|| (echo "The routed layout is not clean: see $(REPORTS)/route_check.rpt"; exit 1)
+	@$(call require_clean,route)
 	@$(call stage_timing,route,extracted)
 	@touch $@
 
@@ -72,8 +75,7 @@ $(STAMPS)/eco-$(ECO_HASH): $(STAMPS)/route-$(ROUTE_HASH)
 	@rm -f $(STAMPS)/eco-* $(STAMPS)/finish-*
 	$(call layout_step,flow/eco.tcl) > $(LOGS)/eco.log 2>&1 || (tail -30 $(LOGS)/eco.log; exit 1)
 	@grep "^ECO start\|^Router violations\|^Antenna violations" $(LOGS)/eco.log
-	@grep -q "^Router violations: 0$$" $(LOGS)/eco.log && grep -q "^Antenna violations: 0$$" $(LOGS)/eco.log \
-		|| (echo "The repaired layout is not clean: see $(REPORTS)/eco_check.rpt"; exit 1)
+	@$(call require_clean,eco)
 	@$(call stage_timing,eco,extracted)
 	@touch $@
 
