@@ -12,8 +12,10 @@ run    record                      stage         WNS ps    TNS ps      hold ps  
 1      `first placement`_          placement     -176.5    -66,764     10.3      n/a       n/a    12,798       0330fe1
 2      `pipelined multipliers`_    placement     +23.4     0           13.0      n/a       n/a    14,055       92c03bd
 3      `reset and APB fixes`_      placement     +26.3     0           10.2      n/a       n/a    14,134       598ccc8
+4      `routed block`_             ECO, routed   +17.2     0           10.3      3         0      15,234       598ccc8
 =====  ==========================  ============  ========  ==========  ========  ========  =====  ===========  ==========
 
 .. _first placement: first_placement.rst
 .. _pipelined multipliers: pipelined_multipliers.rst
 .. _reset and APB fixes: reset_and_apb.rst
+.. _routed block: routed_block.rst

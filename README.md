@@ -32,7 +32,8 @@ Figures come from runs on commit `6c8033b` unless the row says otherwise.
 | no unknown control output after reset | none | none, both release orders | `make xprop` |
 | Vt mix | SLVT at most 32%, RVT at least 35% | RVT 70.4%, LVT 29.6%, SLVT 0% on the placed DEF (not yet the routed one) | `make vt-mix` on a placed DEF |
 | equivalence, placed netlist to RTL | proved | inconclusive (budget) | `make equiv` |
-| clock, routing, IR, DRC, LVS, sign-off | SIGNOFF PASS | not run | open |
+| routed setup / hold, router violations | 0 ps / 0 ps / 0 | +17.2 ps / +10.3 ps / 0 on a hand-shifted placement | routing stages of commit 22bda5d |
+| IR, DRC, LVS, whole sign-off | SIGNOFF PASS | not run | open |
 
 The block is one level (`mmse`), so flat timing across a hierarchy does not
 apply.
@@ -46,10 +47,15 @@ chains and placement within the period at SS.
 
 Open (each stands in `signoff/pending`):
 
-* The flow ends at global route. Clock tree and global route ran once on the
-  placed database, with 2 tracks of overflow and -144 ps of setup at SS with
-  global-route parasitics. Detailed routing, fill, GDS and the whole sign-off
-  in both modes have not run.
+* Routing closes only on a hand-adjusted placement. With the register files of
+  slices 2 and 3 moved 32 nm east onto the M5 tracks, the routing stages of
+  commit 22bda5d give 0 router violations, setup +17.2 ps at SS (extracted)
+  and hold +10.3 ps at FF after the ECO, and `signoff --only
+  placement,macros,grid,routing,slack,clocks,electrical` passes all but
+  electrical (37 ports without a buffer). `flow/macros.tcl` lacks the shift
+  and placement adds no port buffers, so `make route` is not in CI. DRC, LVS,
+  power, IR drop and the whole sign-off in both modes have not run
+  (runs/routed_block.rst).
 * Equivalence of the placed netlist with the RTL is inconclusive within the
   checker's budget. No difference was found.
 * Mutant survivors: the factor's clip flag forced to 0 (no directed subband
