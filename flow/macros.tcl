@@ -89,8 +89,13 @@ foreach column {slice0 slice1 factor} {
     set macro_x($column) [expr {$left($column) + $macro_halo}]
     set orientation($column) MY
 }
+# An R0 macro on the 0.432 um grid has its pins 32 nm off the M5 tracks,
+# where a mirrored one has them on the tracks: the router then left about
+# 3,100 violations at those pin edges, and none with the R0 stacks 32 nm east
+# (runs: Routed block).
+set r0_pin_offset 0.032
 foreach column {slice2 slice3} {
-    set macro_x($column) [expr {floor(($right($column) - $macro_halo - $macro_width) / $snap) * $snap}]
+    set macro_x($column) [expr {floor(($right($column) - $macro_halo - $macro_width) / $snap) * $snap + $r0_pin_offset}]
     set orientation($column) R0
 }
 

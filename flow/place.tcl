@@ -25,6 +25,22 @@ write_db $build_dir/global_place.odb
 
 source flow/scan_stitch.tcl
 
+# Port buffers
+# Every port that switches meets a buffer before any logic, so that the
+# block's ports see one known cell's load and drive at integration. Clock
+# ports are left to the tree. Later repairs keep the buffers: they are
+# marked dont_touch, which still lets repair buffer the nets behind them.
+set cells_before [dict create]
+foreach inst [$block getInsts] { dict set cells_before [$inst getName] 1 }
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+set port_buffers 0
+foreach inst [$block getInsts] {
+    if {[dict exists $cells_before [$inst getName]]} continue
+    set_dont_touch [get_cells [$inst getName]]
+    incr port_buffers
+}
+puts "Port buffers: $port_buffers"
+
 # Repair and legalization
 # Setup repair runs twice: the first pass stops early while the worst path is
 # still far off, and the second closes what is then within reach.
