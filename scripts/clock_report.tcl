@@ -34,9 +34,14 @@ if {[file extension $layout] eq ".odb"} {
 }
 read_sdc constraints/func.sdc
 source $platform_dir/setRC.tcl
+# Clocks are propagated ahead of the estimate, which leaves ideal clock nets
+# without wires.
+set_propagated_clock [all_clocks]
 if {[info exists env(MMSE_SPEF)]} {
     read_spef $env(MMSE_SPEF)
 } else {
+    # The tree's wires are priced as M5, where they are routed.
+    set_wire_rc -clock -layer M5
     estimate_parasitics -placement
 }
 
@@ -91,7 +96,6 @@ foreach clock {clk apb_clk} {
     dict set clock_pins $clock $pins
 }
 
-set_propagated_clock [all_clocks]
 
 # Arrivals
 # Each register's arrival is midway between its early and late arrival of
