@@ -6,6 +6,7 @@ BUILD := build
 SIGNOFF := signoff run signoff/mmse.toml
 
 include flow/flow.mk
+include flow/route.mk
 
 .PHONY: ci model cases bench function xprop early equiv vt-mix
 

@@ -4,6 +4,7 @@ design = "design.json"
 [files]
 synth = "build/mmse/synth.v"
 def = "build/mmse/final.def"
+gds = "build/mmse/final.gds"
 
 [[mode]]
 name = "func"
