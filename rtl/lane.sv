@@ -31,8 +31,8 @@ module lane #(
 
   // load port
   input  logic [1:0]   load_write,
-  input  logic [4:0]   load_index_0,
-  input  logic [4:0]   load_index_1,
+  input  logic [4:0]   load_index_low,
+  input  logic [4:0]   load_index_high,
   input  logic [63:0]  load_data,
 
   // write-back, edge 9
@@ -116,10 +116,10 @@ module lane #(
 
   always_ff @(posedge gated_clk) begin
     if (load_write[0]) begin
-      store[load_index_0] <= load_data[31:0];
+      store[load_index_low] <= load_data[31:0];
     end
     if (load_write[1]) begin
-      store[load_index_1] <= load_data[63:32];
+      store[load_index_high] <= load_data[63:32];
     end
     if (store_write) begin
       store[write_index] <= result;

@@ -227,8 +227,8 @@ module mmse #(
   logic                factor_scaling;
   logic [3:0]          factor_shift;
   logic [LANES*2-1:0]  load_write;
-  logic [4:0]          load_index_0;
-  logic [4:0]          load_index_1;
+  logic [4:0]          load_index_low;
+  logic [4:0]          load_index_high;
   logic [63:0]         load_data;
   logic [LANES-1:0]    lane_result_valid;
   logic [LANES-1:0]    lane_result_clip;
@@ -306,8 +306,8 @@ module mmse #(
     .factor_scaling       (factor_scaling),
     .factor_shift         (factor_shift),
     .load_write           (load_write),
-    .load_index_0         (load_index_0),
-    .load_index_1         (load_index_1),
+    .load_index_low       (load_index_low),
+    .load_index_high      (load_index_high),
     .load_data            (load_data),
     .lane_result_valid    (lane_result_valid),
     .lane_result_clip     (lane_result_clip),
@@ -468,8 +468,8 @@ module mmse #(
       .factor_shift      (factor_shift),
       .set_operand       (operand_word[index*32 +: 32]),
       .load_write        (load_write[index*2 +: 2]),
-      .load_index_0      (load_index_0),
-      .load_index_1      (load_index_1),
+      .load_index_low    (load_index_low),
+      .load_index_high   (load_index_high),
       .load_data         (load_data),
       .result_valid      (lane_result_valid[index]),
       .result            (lane_result[index*32 +: 32]),

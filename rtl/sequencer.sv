@@ -87,8 +87,8 @@ module sequencer #(
   output logic                 factor_scaling,
   output logic [3:0]           factor_shift,
   output logic [LANES*2-1:0]   load_write,
-  output logic [4:0]           load_index_0,
-  output logic [4:0]           load_index_1,
+  output logic [4:0]           load_index_low,
+  output logic [4:0]           load_index_high,
   output logic [63:0]          load_data,
   input  logic [LANES-1:0]     lane_result_valid,
   input  logic [LANES-1:0]     lane_result_clip,
@@ -453,8 +453,8 @@ module sequencer #(
   logic [3:0]  load_row [2];
   logic [3:0]  load_column [2];
   logic        load_read_1;
-  logic [3:0]  load_row_1 [2];
-  logic [3:0]  load_column_1 [2];
+  logic [3:0]  load_row_read [2];
+  logic [3:0]  load_column_read [2];
   logic [2:0]  load_tail;
   logic [2:0]  loading_buffer;
 
@@ -506,8 +506,8 @@ module sequencer #(
   assign load_end = (load_tail == 3'd1);
 
   always_ff @(posedge clk) begin
-    load_row_1 <= load_row;
-    load_column_1 <= load_column;
+    load_row_read <= load_row;
+    load_column_read <= load_column;
   end
 
   // element (a, b) belongs to column a of the upper triangle
@@ -529,7 +529,7 @@ module sequencer #(
       for (int lane_index = 0; lane_index < LANES; lane_index++) begin
         for (int element = 0; element < 2; element++) begin
           load_write[lane_index*2+element] <= load_read_1 &&
-            ((load_row_1[element] <= 4'd7) ? (load_row_1[element] == 4'(lane_index)) : (load_row_1[element] == 4'(15 - lane_index)));
+            ((load_row_read[element] <= 4'd7) ? (load_row_read[element] == 4'(lane_index)) : (load_row_read[element] == 4'(15 - lane_index)));
         end
       end
     end
@@ -537,8 +537,8 @@ module sequencer #(
 
   always_ff @(posedge clk) begin
     load_data <= load_word_data;
-    load_index_0 <= (load_row_1[0] <= 4'd7) ? {1'b0, load_column_1[0]} : (5'd16 - {1'b0, load_row_1[0]} + {1'b0, load_column_1[0]});
-    load_index_1 <= (load_row_1[1] <= 4'd7) ? {1'b0, load_column_1[1]} : (5'd16 - {1'b0, load_row_1[1]} + {1'b0, load_column_1[1]});
+    load_index_low <= (load_row_read[0] <= 4'd7) ? {1'b0, load_column_read[0]} : (5'd16 - {1'b0, load_row_read[0]} + {1'b0, load_column_read[0]});
+    load_index_high <= (load_row_read[1] <= 4'd7) ? {1'b0, load_column_read[1]} : (5'd16 - {1'b0, load_row_read[1]} + {1'b0, load_column_read[1]});
   end
 
   //--------------------------------------------------------------------------
