@@ -31,6 +31,7 @@ puts [format "ECO start: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
 
 # Repair
 global_route -start_incremental
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 repair_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
 detailed_placement
 check_placement

@@ -32,6 +32,10 @@ set detailed_route_calls 6
 # in hand.
 set eco_setup_margin 10
 set eco_hold_margin 5
+# Sign-off read a slew of 327 ps against the limit of 320 on one gate input
+# where the flow's own extraction saw none over, so slew and load are
+# repaired with 10% in hand.
+set eco_slew_margin 10
 
 # Finish
 # A gap between cells takes fill of the same threshold flavour.
