@@ -8,10 +8,10 @@ SIGNOFF := signoff run signoff/mmse.toml
 include flow/flow.mk
 include flow/route.mk
 
-.PHONY: ci model cases bench function xprop early equiv vt-mix
+.PHONY: ci model cases bench function xprop early routed scan equiv vt-mix clock-report signoff
 
 # What CI runs on every landing
-ci: model function place early xprop equiv
+ci: model function place early xprop routed scan equiv
 
 # Reference model self-test and the bench vectors it writes
 model:
@@ -27,7 +27,7 @@ bench:
 	$(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/bench
 
 function:
-	$(SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function
 
 # Four-state check: no control output unknown after reset
 xprop:
@@ -37,12 +37,36 @@ xprop:
 early: place
 	$(SIGNOFF) --early $(MMSE_BUILD)/place.def --out $(BUILD)/signoff/early
 
-vt-mix:
+# The routed block: macros, supplies, router DRC, opens and shorts, slack in
+# both modes and the constraints. A failure that signoff/pending does not list
+# fails the verdict.
+routed: finish
+	$(SIGNOFF) --only macros,grid,routing,slack,sdc,constrained --out $(BUILD)/signoff/routed
+
+# Scan shift through every chain of the routed netlist
+scan: finish
+	tests/scan/run.sh $(MMSE_BUILD)/final.v $(MMSE_BUILD)/reports/scan_chains.rpt
+
+vt-mix: finish
 	python3 scripts/vt_mix.py $(MMSE_BUILD)/final.def $(MMSE_BUILD)/reports/vt_mix.rpt
 
-# Placed netlist against the RTL. A miss fails unless signoff/pending lists it
+# Clock insertion and port-register skew on the extracted final layout
+clock-report: finish
+	MMSE_LAYOUT=$(MMSE_BUILD)/final.def MMSE_SPEF=$(MMSE_BUILD)/final.spef MMSE_CLOCK_REPORT=$(REPORTS)/clock_final.rpt \
+		$(call open_layout_step,scripts/clock_report.tcl) > $(LOGS)/clock_report_final.log 2>&1 \
+		|| (tail -5 $(LOGS)/clock_report_final.log; exit 1)
+	@grep "^Clock report" $(LOGS)/clock_report_final.log
+
+# The whole sign-off from a clean checkout, then the checks that it does not
+# make. Each runs even when one before it fails, and make fails at the end.
+signoff: finish
+	@status=0; \
+	$(SIGNOFF) || status=1; \
+	$(MAKE) -k --no-print-directory vt-mix clock-report xprop scan || status=1; \
+	exit $$status
+
+# Routed netlist against the RTL. A miss fails unless signoff/pending lists it
 # under mmse-equiv.
-equiv: place
-	MMSE_STAGE=place $(call layout_step,flow/write_netlist.tcl) > $(MMSE_BUILD)/logs/write_netlist.log 2>&1
-	$(call prove_netlist,$(MMSE_BUILD)/place.v,$(abspath $(BUILD))/equiv) || \
+equiv: finish
+	$(call prove_netlist,$(MMSE_BUILD)/final.v,$(abspath $(BUILD))/equiv) || \
 		(grep -q "^mmse-equiv " signoff/pending && echo "listed miss: mmse-equiv, see signoff/pending")
