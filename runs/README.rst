@@ -4,7 +4,9 @@ Runs
 One row for each run that decided something. Timing is at the slow corner
 (SS) in ``func`` with 5% derates and the setup uncertainty. Placement times
 with ideal clocks and estimated wires. Area is the standard-cell area of the
-scan netlist without the 15 register files (4,213 um2).
+scan netlist without the 15 register files (4,213 um2). Hold is at the fast
+corner (FF). Runs 5 and 6 give sign-off's own figures, with its extraction;
+the global-route overflow of run 5 was not kept (n/k).
 
 =====  ==========================  ============  ========  ==========  ========  ========  =====  ===========  ==========
 run    record                      stage         WNS ps    TNS ps      hold ps   overflow  DRC    area um2     RTL commit
@@ -13,9 +15,12 @@ run    record                      stage         WNS ps    TNS ps      hold ps  
 2      `pipelined multipliers`_    placement     +23.4     0           13.0      n/a       n/a    14,055       92c03bd
 3      `reset and APB fixes`_      placement     +26.3     0           10.2      n/a       n/a    14,134       598ccc8
 4      `routed block`_             ECO, routed   +17.2     0           10.3      3         0      15,234       598ccc8
+5      `whole sign-off`_           sign-off      +24.4     0           10.0      n/k       0      15,415       598ccc8
+6      `whole sign-off`_           sign-off      +15.1     0           10.4      3         0      15,465       9effa8f
 =====  ==========================  ============  ========  ==========  ========  ========  =====  ===========  ==========
 
 .. _first placement: first_placement.rst
 .. _pipelined multipliers: pipelined_multipliers.rst
 .. _reset and APB fixes: reset_and_apb.rst
 .. _routed block: routed_block.rst
+.. _whole sign-off: whole_signoff.rst

@@ -1,0 +1,69 @@
+Whole sign-off
+==============
+
+Runs 5 and 6 take the whole flow from synthesis to GDS with ``make finish``
+and then run ``signoff run signoff/mmse.toml`` whole, in both modes at every
+corner. Before them, the register file shift moved into ``flow/macros.tcl``
+and placement gained a buffer at every switching port.
+
+Clock report at the tree stage
+------------------------------
+
+The first flow run stopped after the clock tree. Our clock report read a mean
+insertion of 181.5 ps and five ``bus_out`` registers 33.4 ps early, where the
+tree step itself saw a mean of 295 ps and those registers 2 ps from it. The
+report estimated wires before it propagated the clocks, and the estimate
+leaves ideal clock nets without wires. With the clocks propagated first and
+the tree priced as M5, as the tree step prices it, the report read 290.1 ps
+and every port register between +2.8 and +12.2 ps. The tree was not changed.
+
+Run 5, commit 7afe561
+---------------------
+
+Routing gave 0 router violations with the register files on the M5 tracks,
+and setup +18.1 ps at SS and hold +10.0 ps at FF after the ECO. Sign-off then
+failed four checks:
+
+.. code-block:: text
+
+   FAIL  structure    fail unread_input: 31 unread inputs not listed under [[allow]] ...
+   FAIL  electrical   fail slew/func/SS: 1 pins over; worst gen_gram[2].u_gram._115_/B2 0.3275 ns (at most 0.32)
+   FAIL  rtl          fail registers: 4369 of 16412 registers' next states differ from the RTL: ...
+   error run: runs/signoff.csv has no row for mmse: run once with --record, and commit it
+
+* The unread inputs are ``apb_paddr[1:0]`` and ``apb_pwdata[31:3]``, which the
+  register map never reads. They are now listed with that reason.
+* The slew miss was 2% over the limit on one gate, and the flow's own
+  extraction saw no pin over. The ECO now runs ``repair_design`` with 10%
+  slew and load margin on the extracted layout. In run 6 it buffered three
+  nets and resized three cells, and sign-off's worst slew became 299 ps.
+* Every register that the RTL check failed was fed through 13 registers of
+  the load path that had no partner. The sequencer's pipeline copies
+  ``load_row_1`` and ``load_column_1`` and the ``load_index_1`` port read as
+  elements of arrays of the same stem. The RTL now names them
+  ``load_row_read``, ``load_column_read``, ``load_index_low`` and
+  ``load_index_high`` (commit 9effa8f), with no change of function.
+* The record check needs a first run with ``--record``.
+
+Run 6, commit 5b88ac1
+---------------------
+
+The whole flow reran from synthesis with the renamed RTL, and sign-off passed
+every check it judges (``SIGNOFF PASS``, run with ``--record``). The excerpt
+is ``runs/excerpts/signoff_run6.txt``.
+
+==========================  ================  ================
+figure                      run 5             run 6
+==========================  ================  ================
+setup WNS, func SS          +24.4 ps          +15.1 ps
+hold WNS, func FF           +10.0 ps          +10.4 ps
+worst slew, SS              327.5 ps          298.9 ps
+port-register skew, SS      16.2 ps           14.4 ps
+RTL check, registers        4,369 differ      pass
+IR drop, VSS                1.53%             1.35%
+power, TT workload          190.5 mW          190.5 mW
+verdict                     FAIL              PASS
+==========================  ================  ================
+
+Not run in these: antenna rules (the kit has none), and the fault and level
+checks, for which the configuration lists nothing.

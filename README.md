@@ -6,64 +6,73 @@ two-PRB subband it takes the regularized 16x16 Gram matrix and the 16x64
 channel, factors G = L D L^H with eight complex dot-product lanes, and sends
 the 16x64 weights, bit-exact against the reference model, at one subband
 every 2,414 cycles of its 1228.8 MHz clock. The block holds about 90,000
-cells and 15 two-port register files. It is not signed off yet.
+cells and 15 two-port register files on a 197.10 x 157.68 um die. Run 6 of
+`runs/` (commit `5b88ac1`) gave SIGNOFF PASS in both modes at every corner.
 
-![Placed block](doc/images/placed.png)
+![Routed block](doc/images/routed.png)
 
-The picture shows the placed block (placement of commit 6c8033b's RTL): the
-five columns of register files (slices 0 and 1, the Gram buffers, slices 2
-and 3), the M5 and M7 straps, and the two pass-through bus stages at the
-east side.
+The picture shows the routed block of run 6 with all layers drawn. The
+sample bus pins stand on the north and south edges near x = 165 um, the input
+link and APB pins on the west edge and the weight link on the east edge. The
+congestion map of the same run's global route is `doc/images/congestion.png`.
 
 ## Targets and results
 
-Figures come from runs on commit `6c8033b` unless the row says otherwise.
+Figures come from run 6 on commit `5b88ac1` (`signoff run signoff/mmse.toml
+--record`, excerpt in `runs/excerpts/signoff_run6.txt`) unless the row says
+otherwise.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, `bench_subband_cycles` | at most 2,560 | 2,414 | bench `+test=workload` |
-| bit-exact weights | every bit | 12 of 12 bench runs pass | `make bench` |
-| mutants | 26 of 30, 14 of 20 | pass (7 survivors listed below) | `make function` |
-| cells, planned 78,000 | at most 156,000 | 90,210 (first synthesis 82,116) | `make synth` |
-| outline | 1.25 to 1 at 62% | 197.10 x 157.68 um at 62.1% | `make floorplan` |
-| placed setup WNS at SS, `func` | no worse than -41 ps | +26.3 ps (TNS 0) | `make place`, ideal clocks |
-| placed hold WNS | at least 0 | +10.2 ps | `make place`, ideal clocks |
-| constraints, taps | `signoff --early` | PARTIAL, all judged items pass | `make early` |
+| whole sign-off, `func` and `shift`, SS, TT and FF | SIGNOFF PASS | PASS, 28 checks passed, 6 not applicable | run 6 |
+| throughput, `bench_subband_cycles` | at most 2,560 | 2,414 | run 6, bench `+test=workload` |
+| bit-exact weights, RTL and both netlists | every bit | 12 of 12 runs pass; gate-level 24 of 24 from four starts | run 6, bench and gatesim |
+| coverage | 90% of lines and branches | 99.2% lines, 99.0% branches | run 6 |
+| mutants | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 (8 survivors below) | run 6 |
+| cells, planned 78,000 | at most 156,000 | 90,195 synthesized, 104,039 placed with taps and repairs | run 6 |
+| outline | 1.25 to 1 at 62% | 197.10 x 157.68 um at 62.06% (`runs/outline.rst`) | `make floorplan` at `9effa8f` |
+| setup WNS, `func`, SS, extracted | at least 0 | +15.1 ps (TNS 0) | run 6 |
+| hold WNS, FF | at least 0 | +10.4 ps | run 6 |
+| port-register skew | 5% of the period (40.7 ps) | 14.4 ps at SS | run 6 |
+| port registers, own clock report | within 30 ps of the mean | +2.8 to +12.2 ps at the tree, all within on the extracted layout | `make clock-report` |
+| clock insertion, SS | none stated | 276 ps mean at the registers | run 6 |
+| router violations, DRC, LVS | 0 | 0, 0 markers over 258 rules, 0 opens and 0 shorts | run 6 |
+| static IR drop | at most 3% | 1.01% VDD, 1.35% VSS | run 6 |
+| power, TT workload | none stated | 190.5 mW (register files 120.4 mW) | run 6 |
+| Vt mix, routed DEF | SLVT at most 32%, RVT at least 35% | RVT 71.1%, LVT 28.9%, SLVT 0% | `make vt-mix` on run 6's DEF |
 | no unknown control output after reset | none | none, both release orders | `make xprop` |
-| Vt mix | SLVT at most 32%, RVT at least 35% | RVT 70.4%, LVT 29.6%, SLVT 0% on the placed DEF (not yet the routed one) | `make vt-mix` on a placed DEF |
-| equivalence, placed netlist to RTL | proved | inconclusive (budget) | `make equiv` |
-| routed setup / hold, router violations | 0 ps / 0 ps / 0 | +17.2 ps / +10.3 ps / 0 on a hand-shifted placement | routing stages of commit 22bda5d |
-| IR, DRC, LVS, whole sign-off | SIGNOFF PASS | not run | open |
+| scan shift through every chain | no mismatch | 8 chains, 16,420 registers, 20,884 bits as expected | `make scan` on run 6's netlist |
+| equivalence, routed netlist to RTL (own job) | proved | see `signoff/pending` (`mmse-equiv`) | `make equiv` |
 
 The block is one level (`mmse`), so flat timing across a hierarchy does not
-apply.
+apply. Sign-off's own equivalence (`equiv`: final netlist to synthesized, and
+`rtl`: final netlist to RTL) passed in run 6.
+
+## RTL freeze
+
+The RTL is frozen at commit `9effa8f`. The outline in `runs/outline.rst` is
+computed from that commit's scan netlist. From here on, an RTL change needs a
+reason from a report, a review or a failing test.
 
 ## What is closed and what is open
 
-Closed: the specification with its formats and schedule, the reference model
-with its self-test, the whole RTL at eight lanes, the testbench with its twelve
-runs, mutants, the constraints of both modes, the designed floorplan, scan
-chains and placement within the period at SS.
+Closed: the specification and reference model, the RTL at eight lanes, the
+testbench, constraints of both modes, floorplan, scan chains, placement,
+clock tree, routing, ECO, fill and GDS, built by `make finish` from committed
+files, and the whole sign-off of run 6.
 
-Open (each stands in `signoff/pending`):
+Open:
 
-* Routing closes only on a hand-adjusted placement. With the register files of
-  slices 2 and 3 moved 32 nm east onto the M5 tracks, the routing stages of
-  commit 22bda5d give 0 router violations, setup +17.2 ps at SS (extracted)
-  and hold +10.3 ps at FF after the ECO, and `signoff --only
-  placement,macros,grid,routing,slack,clocks,electrical` passes all but
-  electrical (37 ports without a buffer). `flow/macros.tcl` lacks the shift
-  and placement adds no port buffers, so `make route` is not in CI. DRC, LVS,
-  power, IR drop and the whole sign-off in both modes have not run
-  (runs/routed_block.rst).
-* Equivalence of the placed netlist with the RTL is inconclusive within the
-  checker's budget. No difference was found.
-* Mutant survivors: the factor's clip flag forced to 0 (no directed subband
-  clips in the factor alone), a lane clock gate enable stuck at 1, a lane's
-  `last` stuck at 1, the sequencer's `issue_partner` load, a reset term of
-  the Gram state, and two in the input link's beat counter at `in_first`.
-  They need better tests.
-* RTL freeze and coverage have not been declared or measured.
+* The equivalence job of the project (`make equiv`) is listed in
+  `signoff/pending` while it stays inconclusive.
+* Eight mutants survive, all within the bars: the input link's second skid
+  entry pop (`pop && skid_valid[1]` stuck at 0) and its `in_first` beat
+  count (two mutants), a lane clock-gate enable stuck at 1, the factor-only
+  clip flag (`solve_factor_clip` stuck at 0), a lane's `last` stuck at 1, the
+  sequencer's `issue_next_valid` condition and a reset term of
+  `gram_state`. They need better tests.
+* Sign-off's fault check has nothing to plant, since no `[[fault]]` is
+  listed, and ASAP7 has no antenna rules.
 
 ## Test command
 
@@ -73,10 +82,18 @@ make ci
 
 `.ci/run` installs what the tests use and runs it. `make ci` runs the model's
 self-test and the factor timeline check, the sign-off command's lock, design,
-bench and mutants checks, synthesis, floorplan and placement at full size with
+bench, mutants and coverage checks, the whole flow from synthesis to GDS with
 the floorplan check, `signoff run --early` on the placed DEF, the four-state
-reset simulation and the equivalence job. `make bench`, `make place` and the
-other targets run one step.
+reset simulation, sign-off's macros, grid, routing, slack, sdc and
+constrained checks on the routed DEF, the scan shift through every chain and
+the equivalence job on the routed netlist. A failure that `signoff/pending`
+does not list fails it. Each stage of the flow reruns only when the content
+of its inputs changes.
+
+`make signoff` builds everything from committed files, runs the whole
+sign-off, then the project's own checks: the Vt mix of the routed DEF, the
+clock report on the extracted layout, the four-state reset check and the
+scan shift. `make finish`, `make bench` and the other targets run one step.
 
 ## Layout of the repository
 
