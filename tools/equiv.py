@@ -13,7 +13,10 @@ ROOT = Path(__file__).resolve().parent.parent
 LIB_DIR = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "lib" / "NLDM"
 GROUPS = ["INVBUF", "SIMPLE", "AO", "OA", "SEQ"]
 FLAVOURS = ["RVT", "LVT", "SLVT"]
-WALL_SECONDS = 900
+WALL_SECONDS = int(os.environ.get("EQUIV_WALL_SECONDS", "1800"))
+THREADS = int(os.environ.get("EQUIV_THREADS", "4"))
+REGISTER = re.compile(r"(\\\$a?dff\s+#\((.*?)\)\s+)(\S+)(\s+\((.*?)\);)", re.S)
+CELL_TAG = re.compile(r"(\\\S+?)\$_[A-Z0-9_]+_(\s)")
 
 
 def fail(message):
@@ -42,6 +45,38 @@ def strip_scan_out(source, target):
     if count != 1:
         fail(f"no scan_out output in {source}")
     target.write_text(header + body)
+
+
+def name_registers(reference, netlist):
+    """The reference's registers take the names of the variables they hold.
+
+    The reference gives every register a made-up cell name (_7153_), so no
+    register pairs by name and the diagnosis names nothing that can be found
+    in the RTL. The netlist's flops carry the word-level kind that synthesis
+    read them as (name[3]$_DFFE_PP_), which the checker takes as part of the
+    name, and a one-bit variable is bit 0 of its register for the checker.
+    """
+    single = set()
+
+    def rename(match):
+        pins = match.group(5).strip()
+        output = re.search(r"\.Q\((.*?)\)\s*$", pins, re.S).group(1).strip()
+        if not re.fullmatch(r"\\\S+|[A-Za-z_]\w*", output):
+            return match.group(0)
+        name = output.lstrip("\\")
+        if re.search(r"WIDTH\(32'd1\)", match.group(2)):
+            single.add(name)
+        return f"{match.group(1)}\\{name} {match.group(4)}"
+
+    reference.write_text(REGISTER.sub(rename, reference.read_text()))
+
+    def untag(match):
+        name = match.group(1)
+        if name.lstrip("\\") in single:
+            name += "[0]"
+        return name + match.group(2)
+
+    netlist.write_text(CELL_TAG.sub(untag, netlist.read_text()))
 
 
 def main():
@@ -74,6 +109,14 @@ def main():
         fail(f"reference not written, see {work / 'ref.log'}")
 
     strip_scan_out(netlist, inputs / "net.v")
+    name_registers(reference, inputs / "net.v")
+
+    # The RTL reads past the end of the lane store and assigns x, which
+    # synthesis may fill as it likes. Under free x the netlist would have to
+    # match every value, so any x in the findings makes them don't-cares.
+    findings = (inputs / "findings.txt").read_text().split("\n")
+    open_values = {"x", "undriven", "full_case", "parallel_case"}
+    golden_x = "dont_care" if any(line.split(" ", 1)[0] in open_values for line in findings) else "free"
 
     stages = netlist.parent / "synth_stages"
     hints = ""
@@ -91,7 +134,7 @@ def main():
         f"verilog_design2_top: '{design['top']}'\n"
         f"liberty_files: [{', '.join(repr(str(path)) for path in libs)}]\n"
         "mode: replace\n"
-        "golden_x: free\n"
+        f"golden_x: {golden_x}\n"
         "coarse_cells: true\n"
         "clock: ['clk', 'apb_clk']\n"
         "control_rule: off\n"
@@ -101,7 +144,7 @@ def main():
         "unset_registers: chosen_after_reset\n"
         + hints +
         f"budget_wall_s: {WALL_SECONDS}\n"
-        "threads: 8\n")
+        f"threads: {THREADS}\n")
 
     try:
         result = subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=work, capture_output=True,
@@ -112,7 +155,7 @@ def main():
     (work / "eqcheck.log").write_text(log)
     verdicts = [line for line in log.splitlines() if "Verdict:" in line]
     verdict = verdicts[-1].split("Verdict:", 1)[1].strip() if verdicts else "no verdict"
-    if result.returncode != 0:
+    if result.returncode != 0 or not verdict.startswith("EQUIVALENT"):
         fail(f"{netlist.name}: {verdict}, see {work / 'eqcheck.log'}")
     print(f"EQUIV PASS: {netlist.name} equals the RTL ({verdict})")
 

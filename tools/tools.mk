@@ -21,4 +21,6 @@ prove = $(EQUIVALENCE_TOOL) --config $(1)
 tool_versions = $(shell $(SYNTHESIS_TOOL) --version; $(LAYOUT_TOOL) --version)
 
 # Equivalence of a netlist with the RTL: $(call prove_netlist,NETLIST,WORK_DIR)
-prove_netlist = python3 tools/equiv.py $(1) $(2)
+# The checker is held to four cores so that it can run beside a layout stage.
+EQUIV_WALL_SECONDS ?= 1800
+prove_netlist = EQUIV_WALL_SECONDS=$(EQUIV_WALL_SECONDS) EQUIV_THREADS=4 taskset -c 0-3 python3 tools/equiv.py $(1) $(2)
