@@ -88,11 +88,14 @@ arrive in beat 34.
 
 G is taken at half rate. After each G beat is taken, ``in_ready`` is 0 for one
 cycle, so the 34 G beats take at least 68 cycles and a whole subband at least
-324 cycles. A subband starts only when one Gram buffer and one channel set
-are free and ``accept`` is 1 as seen through its synchronizer. ``in_ready`` is
-a register and cannot look at the beat on offer, so while a start waits the
-link still takes beat 0 into its buffer and then holds ``in_ready`` at 0 until
-the subband starts. No beat is lost.
+324 cycles. H^H is taken at one beat a cycle, so after an H^H beat other
+than the last is taken, ``in_ready`` stays 1 in the next cycle.
+
+A subband starts only when one Gram buffer and one channel set are free and
+``accept`` is 1 as seen through its synchronizer. ``in_ready`` is a register
+and cannot look at the beat on offer, so while a start waits the link still
+takes beat 0 into its buffer and then holds ``in_ready`` at 0 until the
+subband starts. No beat is lost.
 
 ``in_ready`` falls as soon as ``rst_n`` falls, so a beat offered in the cycle
 in which the reset is asserted is not taken. It stays 0 until the third

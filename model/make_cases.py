@@ -11,6 +11,13 @@ Cases:
             f  row-0 scale: l_10 = 62/64, b_0 and b_1 at 30000 except b_00 = -30000
             g  all-zero H^H
             h  G entries near full scale and full-scale H^H
+            i  clip in the factor alone: y_11 has an imaginary part of 32767 from an imaginary
+               g_11, and the rounding of l_10 pushes it over (the solve does not clip)
+            j  pivots whose seeds come from table entries 76, 99, 104 and 108
+            k  l_10 and l_32 beyond 16 in the critical-element scaler, positive and negative
+               (saturated, then pivot d_1 below zero: fault)
+            l  forward row 2 whose partial sum after the l_20 y_0 term is beyond 2, brought back
+               by the l_21 y_1 term, in every column (no clip: only write-backs count)
 """
 
 import math
@@ -209,6 +216,82 @@ def case_full_scale(rng):
     return -16, gram, channel
 
 
+def case_factor_clip(rng):
+    """Only a write-back of the factor saturates: the imaginary part of y_11.
+
+    The lanes take conj(g_11), so an imaginary part of -32767 in g_11 becomes 32767 in y_11.
+    The term l_10 y_01 has a small imaginary part from the rounding of l_10, which here pushes
+    Im(y_11) to 32768, saturated to 32767. y_11 never goes into W (its real part is the pivot),
+    so the weights are exact, and the well-conditioned G keeps the solve free of clips.
+    """
+    gram = identity_gram(16384)
+    set_gram(gram, 0, 0, (16296, 0))
+    set_gram(gram, 1, 0, (-13664, -1338))
+    set_gram(gram, 1, 1, (31993, -32767))
+    return 2, gram, random_channel(rng, 4096)
+
+
+SEED_ENTRY_PIVOTS = {
+    # row: pivot d, normalized x = d * 2^s, seed entry j = bits 13:7 of x
+    2: 26117,   # s = 0, x = 26117, j = 76
+    6: 7273,    # s = 2, x = 29092, j = 99
+    9: 930,     # s = 5, x = 29760, j = 104
+    13: 236,    # s = 7, x = 30208, j = 108
+}
+
+
+def case_seed_entries(rng):
+    """A consistent G whose diagonal is raised so that four pivots hit chosen seed entries.
+
+    The pivot of row i is g_ii minus a sum that does not depend on g_ii, and the write-back of
+    the first term 2048 g_ii is exact, so raising g_ii by n raises d_i by exactly n.
+    """
+    channel = low_rank_channel(rng, ROWS, 3000 << 15)
+    gram = gram_of_channel(channel, 256)
+    for row in range(ROWS):
+        pivots = model.solve_subband(0, gram, channel).pivots
+        target = SEED_ENTRY_PIVOTS.get(row, max(pivots[row], 2048))
+        value = gram[element_index(row, row)]
+        gram[element_index(row, row)] = (value[0] + target - pivots[row], 0)
+    return -3, gram, channel
+
+
+def case_critical_saturation(rng):
+    """l_10 = 20000 / 1024 and l_32 = -20000 / 1024, both beyond 16 when scaled for the broadcast."""
+    gram = identity_gram(16384)
+    set_gram(gram, 0, 0, (1024, 0))
+    set_gram(gram, 1, 0, (20000, 0))
+    set_gram(gram, 2, 2, (1024, 0))
+    set_gram(gram, 3, 2, (-20000, 0))
+    return 0, gram, random_channel(rng, 8192)
+
+
+PARTIAL_ROTATIONS = [(1, 0), (0, 1), (-1, 0), (0, -1)]
+
+
+def case_partial_overflow(rng):
+    """An exact accumulator, rounded only at the end of each row-step.
+
+    L has l_20 = -1.2 and l_21 = 1.2 on pivots 0.25, 0.25 and 0.27, and b_0 = b_1 = 0.99,
+    b_2 = 0.87 in every column, turned by 1, i, -1 or -i with the column. Forward row 2 sums
+    b_2 + 1.2 y_0 = 2.06, beyond the range of y, before - 1.2 y_1 brings it back to 0.87.
+    Pivot 15 at s = 5 sets e_w = 4, so that the weights stay in range.
+    """
+    gram = identity_gram(16384)
+    set_gram(gram, 0, 0, (8192, 0))
+    set_gram(gram, 1, 1, (8192, 0))
+    set_gram(gram, 2, 0, (-9830, 0))
+    set_gram(gram, 2, 1, (9830, 0))
+    set_gram(gram, 2, 2, (32440, 0))
+    set_gram(gram, 15, 15, (512, 0))
+    channel = random_channel(rng, 1024)
+    for column in range(COLUMNS):
+        real, imag = PARTIAL_ROTATIONS[column % 4]
+        for row, value in ((0, 32440), (1, 32440), (2, 28508)):
+            channel[row][column] = (real * value, imag * value)
+    return 0, gram, channel
+
+
 DIRECTED = [
     ("a", case_well_conditioned),
     ("b", case_zero_pivot),
@@ -218,6 +301,10 @@ DIRECTED = [
     ("f", case_row0_scale),
     ("g", case_zero_channel),
     ("h", case_full_scale),
+    ("i", case_factor_clip),
+    ("j", case_seed_entries),
+    ("k", case_critical_saturation),
+    ("l", case_partial_overflow),
 ]
 
 

@@ -240,8 +240,50 @@ def test_full_scale_inputs(directed):
     assert min(result.pivots) >= make_cases.FLOOR
 
 
+def test_factor_only_clip(directed):
+    _, result = directed["i"]
+    assert result.factor_rows[1][1][1] == model.PART_MAX
+    assert result.saturated == {"factor"}
+    assert not result.clamped
+    assert not result.wt_fault and result.wt_clip
+    assert min(result.pivots) >= make_cases.FLOOR
+
+
+def test_seed_entries(directed):
+    _, result = directed["j"]
+    entries = {}
+    for row, (pivot, shift) in enumerate(zip(result.pivots, result.shifts)):
+        entries[row] = ((pivot << shift) >> 7) & 127
+    assert {row: entries[row] for row in make_cases.SEED_ENTRY_PIVOTS} == {2: 76, 6: 99, 9: 104, 13: 108}
+    assert min(result.pivots) >= make_cases.FLOOR
+    assert not result.wt_fault and not result.wt_clip
+
+
+def test_critical_saturation(directed):
+    _, result = directed["k"]
+    assert result.lower[1][0] == (32767, 0)
+    assert result.lower[3][2] == (-32768, 0)
+    assert result.pivots[1] <= 0 and result.pivots[3] <= 0
+    assert result.wt_fault and not result.wt_clip
+
+
+def test_partial_overflow(directed):
+    subband, result = directed["l"]
+    _, _, channel = subband
+    l_20 = result.lower[2][0]
+    for column in range(model.COLUMNS):
+        y_0 = result.intermediate[0][column]
+        b_2 = channel[2][column]
+        datapath = model.Datapath()
+        terms = [datapath.plain_term((model.FORWARD_ONE, 0), b_2), datapath.plain_term(model.negate(l_20), y_0)]
+        datapath.write_back(terms, "forward")
+        assert datapath.saturated == {"forward"}, column
+    assert not result.wt_fault and not result.wt_clip
+    assert min(result.pivots) >= make_cases.FLOOR
+
+
 def test_directed_order():
-    assert [name for name, _ in make_cases.DIRECTED] == list("abcdefgh")
+    assert [name for name, _ in make_cases.DIRECTED] == list("abcdefghijkl")
 
 
 # Link beats
