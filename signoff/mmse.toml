@@ -110,29 +110,3 @@ scheme = "synchroniser"
 from = ["u_sequencer.*"]
 to = ["u_apb_regs.u_busy_sync.first_stage*"]
 reason = "the core's busy level crosses to the APB side as a static level through u_busy_sync"
-
-# Coverage: branches that no input reaches
-[[coverage.exclude]]
-module = "in_link"
-text = ["if (pop && skid_valid[1]) begin", "if (push && (skid_count_next == 2'd2)) begin"]
-reason = "the second skid entry is never filled: in_ready rises only when the buffer will be empty, or hold one H^H beat of the current subband, which the writer takes in the next cycle because it never stalls on an H^H beat; a G beat or a beat with in_first drops in_ready for a cycle, and a waiting beat 0 keeps it low (skid_valid[1] stayed 0 in all twelve runs)"
-
-[[coverage.exclude]]
-module = "recip"
-text = ["assign mantissa = (refined > 19'sd131071)"]
-reason = "the normalized x is 0 or between 2^14 and 2^15 - 1, and over all of these the seed and Newton-Raphson step give at most 131070 (x = 0 gives the seed of entry 0, 130562), as the spec's arithmetic in model/mmse_model.py shows; the clamp at 2^17 - 1 is a guard"
-
-[[coverage.exclude]]
-module = "sequencer"
-text = ["if (load_begin) begin"]
-reason = "a Gram buffer is LOADING, FACTORING or FACTORED only while its channel set is still RECEIVED, and rx_free starts no receive while a set is RECEIVED, so when a buffer reaches GRAM_RECEIVED no other buffer is in those states and load_begin holds in that same cycle"
-
-[[coverage.exclude]]
-module = "sequencer"
-text = ["default: begin"]
-reason = "the defaults of the gram_state and set_state cases: both enums leave one of the eight 3-bit codes unused, reset sets FREE and no transition leads to the unused code"
-
-[[coverage.exclude]]
-module = "sequencer"
-text = ["next_step = step_exists(cluster, 2'd2)"]
-reason = "the factor schedule is fixed: step 1 exists for rows 1 to 6 and step 2 for rows 1 to 14, so after step 1 there is always a step 2"
