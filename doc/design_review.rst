@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work, by working concrete cases through
 it and recomputing its budgets, and only faults that a case could show were
 kept. Rows R1 to R10 are the faults of the first round, N1 is the finding
-that was not taken as a fault, and S1 comes from a second round. The fixes
+that was not taken as a fault, and S1 comes from a second round. Rows P1 to
+P3 came from probes of the bench runs after RTL freeze. The fixes
 are in the plan and in the *Markermeer-MMSE specification*. A row is closed
 when the test or run that covers it has passed in full.
 
@@ -132,7 +133,8 @@ when the test or run that covers it has passed in full.
        its internal power groups and with its timing unchanged, and charge
        1.2 mW per macro. The integration notes state this.
      - sign-off power and IR checks
-     - open: power and ir not run
+     - open: the copy was not built, so sign-off's power in run 6 counts the
+       macros twice (120.4 mW for 15 macros). IR passes with it, at 1.35%.
    * - N1
      - Charging the whole clock insertion delay against the output budgets
        left too little time on ``bus_out_*``.
@@ -143,7 +145,7 @@ when the test or run that covers it has passed in full.
        of it with no useful skew, and the clock pin moved to the middle of
        the north edge to shorten the tree.
      - placed timing at SS; sign-off port budget and skew checks
-     - open: port-register skew needs a clock tree
+     - closed: port-register skew 14.4 ps at SS, port budgets met (run 6)
    * - S1
      - Forward row 0 had no row-step, so y_0 kept the scale of H^H while rows
        1 to 15 of the intermediate carry one guard bit. Later rows read y_0
@@ -154,3 +156,29 @@ when the test or run that covers it has passed in full.
        in all.
      - ``+test=directed``, subband ``row-0 scale``; model self-test
      - passes: +test=directed and the model self-test (commit 6c8033b)
+   * - P1
+     - The third Gram buffer is never used. A receive starts only when no
+       channel set is still RECEIVED, so at most two Gram buffers are busy,
+       and the plan's overlap (q+2 received while q+1 is factored and q is
+       solved) does not happen. The workload still meets its goal at 2,414
+       cycles a subband.
+     - low
+     - none yet; the RTL is frozen and throughput is met
+     - bench probe over the 12 runs; ``gram_state`` reset mutant survives
+     - open
+   * - P2
+     - The second entry of the input link's skid buffer is never filled,
+       since ``in_ready`` rises only when the buffer will be empty or hold
+       one H^H beat that the writer takes in the next cycle.
+     - low
+     - none; the entry costs area only
+     - bench probe over the 12 runs; lines 132 to 135 and 141 of the input
+       link stay uncovered
+     - open
+   * - P3
+     - A Gram buffer never waits in GRAM_RECEIVED, because ``load_begin``
+       holds in the cycle it gets there.
+     - low
+     - none; the state costs a few gates
+     - coverage, one branch of the sequencer uncovered
+     - open
