@@ -37,11 +37,11 @@ xprop:
 early: place
 	$(SIGNOFF) --early $(MMSE_BUILD)/place.def --out $(BUILD)/signoff/early
 
-# The routed block: macros, supplies, router DRC, opens and shorts, slack in
-# both modes and the constraints. A failure that signoff/pending does not list
-# fails the verdict.
+# The routed block: macros, supplies, router DRC, opens and shorts, and slack
+# in both modes. The early run holds the constraints and endpoints. A failure
+# that signoff/pending does not list fails the verdict.
 routed: finish
-	$(SIGNOFF) --only macros,grid,routing,slack,sdc,constrained --out $(BUILD)/signoff/routed
+	$(SIGNOFF) --only macros,grid,routing,slack --out $(BUILD)/signoff/routed
 
 # Scan shift through every chain of the routed netlist
 scan: finish

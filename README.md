@@ -26,9 +26,9 @@ otherwise.
 |---|---|---|---|
 | whole sign-off, `func` and `shift`, SS, TT and FF | SIGNOFF PASS | PASS, 28 checks passed, 6 not applicable | run 6 |
 | throughput, `bench_subband_cycles` | at most 2,560 | 2,414 | run 6, bench `+test=workload` |
-| bit-exact weights, RTL and both netlists | every bit | 12 of 12 runs pass; gate-level 24 of 24 from four starts | run 6, bench and gatesim |
-| coverage | 90% of lines and branches | 99.2% lines, 99.0% branches | run 6 |
-| mutants | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 (8 survivors below) | run 6 |
+| bit-exact weights, RTL and both netlists | every bit | 12 of 12 runs pass; gate-level 24 of 24 from four starts | run 6, bench and gatesim; bench again at `71ae924` |
+| coverage, no exclusions | 90% of lines and branches | 99.0% lines, 98.8% branches | `make function` at `71ae924` |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (4 survivors below) | `make function` at `71ae924` |
 | cells, planned 78,000 | at most 156,000 | 90,195 synthesized, 104,039 placed with taps and repairs | run 6 |
 | outline | 1.25 to 1 at 62% | 197.10 x 157.68 um at 62.06% (`runs/outline.rst`) | `make floorplan` at `9effa8f` |
 | setup WNS, `func`, SS, extracted | at least 0 | +15.1 ps (TNS 0) | run 6 |
@@ -61,16 +61,30 @@ testbench, constraints of both modes, floorplan, scan chains, placement,
 clock tree, routing, ECO, fill and GDS, built by `make finish` from committed
 files, and the whole sign-off of run 6.
 
+Run 6 signed off commit `5b88ac1`. The bench gained four directed subbands
+and a rate check after it (commit `efae81c`), and the coverage exclusions of
+that commit went again (`71ae924`). The RTL, constraints and flow are the
+same, so the layout is run 6's, but the whole sign-off has not been run
+again on the latest commit.
+
 Open:
 
-* The equivalence job of the project (`make equiv`) is listed in
-  `signoff/pending` while it stays inconclusive.
-* Eight mutants survive, all within the bars: the input link's second skid
-  entry pop (`pop && skid_valid[1]` stuck at 0) and its `in_first` beat
-  count (two mutants), a lane clock-gate enable stuck at 1, the factor-only
-  clip flag (`solve_factor_clip` stuck at 0), a lane's `last` stuck at 1, the
-  sequencer's `issue_next_valid` condition and a reset term of
-  `gram_state`. They need better tests.
+* The project's equivalence job (`make equiv`) proves the synthesized
+  netlist but not the routed one within its budget; it stands in
+  `signoff/pending` as `mmse-equiv`. Sign-off's own `equiv` and `rtl` checks
+  passed in run 6.
+* Four mutants survive, within the bars: the input link's second skid entry
+  pop (`pop && skid_valid[1]` stuck at 0), which no input fills; a lane
+  clock-gate enable stuck at 1, which changes power only; the sequencer's
+  `issue_next_valid` condition on `issue_partner`, which differs only in
+  cycles where nothing reads it; and a reset term of `gram_state` for the
+  third Gram buffer, which is never used.
+* Sign-off's power counts the register files twice (the kit's view and the
+  1.2 mW a macro of the limits), 120.4 mW of the 190.5 mW; IR passes with it
+  (design review R10).
+* Probes of the bench found the third Gram buffer never used, the input
+  link's second skid entry never filled, and no wait in GRAM_RECEIVED
+  (design review P1 to P3). Throughput meets its goal regardless.
 * Sign-off's fault check has nothing to plant, since no `[[fault]]` is
   listed, and ASAP7 has no antenna rules.
 
@@ -84,8 +98,8 @@ make ci
 self-test and the factor timeline check, the sign-off command's lock, design,
 bench, mutants and coverage checks, the whole flow from synthesis to GDS with
 the floorplan check, `signoff run --early` on the placed DEF, the four-state
-reset simulation, sign-off's macros, grid, routing, slack, sdc and
-constrained checks on the routed DEF, the scan shift through every chain and
+reset simulation, sign-off's macros, grid, routing and slack checks
+on the routed DEF, the scan shift through every chain and
 the equivalence job on the routed netlist. A failure that `signoff/pending`
 does not list fails it. Each stage of the flow reruns only when the content
 of its inputs changes.
