@@ -17,6 +17,7 @@ run    record                      stage         WNS ps    TNS ps      hold ps  
 4      `routed block`_             ECO, routed   +17.2     0           10.3      3         0      15,234       598ccc8
 5      `whole sign-off`_           sign-off      +24.4     0           10.0      n/k       0      15,415       598ccc8
 6      `whole sign-off`_           sign-off      +15.1     0           10.4      3         0      15,465       9effa8f
+7      `whole sign-off`_           sign-off      +15.1     0           10.4      3         0      15,465       9effa8f
 =====  ==========================  ============  ========  ==========  ========  ========  =====  ===========  ==========
 
 .. _first placement: first_placement.rst

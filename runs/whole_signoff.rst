@@ -65,5 +65,15 @@ power, TT workload          190.5 mW          190.5 mW
 verdict                     FAIL              PASS
 ==========================  ================  ================
 
+Run 7, commit 8214e40
+---------------------
+
+The bench then gained four directed subbands and an ``in_ready`` rate check,
+and the coverage exclusions went. The RTL, constraints and flow were
+unchanged, so the layout is run 6's. The whole sign-off passed again, 29
+checks with the record check comparing against run 6's figures, with
+coverage at 99.0% of lines and 98.8% of branches and mutants at 28 of 30
+and 18 of 20 (``runs/excerpts/signoff_run7.txt``).
+
 Not run in these: antenna rules (the kit has none), and the fault and level
 checks, for which the configuration lists nothing.

@@ -7,7 +7,8 @@ channel, factors G = L D L^H with eight complex dot-product lanes, and sends
 the 16x64 weights, bit-exact against the reference model, at one subband
 every 2,414 cycles of its 1228.8 MHz clock. The block holds about 90,000
 cells and 15 two-port register files on a 197.10 x 157.68 um die. Run 6 of
-`runs/` (commit `5b88ac1`) gave SIGNOFF PASS in both modes at every corner.
+`runs/` (commit `5b88ac1`) gave SIGNOFF PASS in both modes at every corner,
+and run 7 repeated it on commit `8214e40` with the updated bench.
 
 ![Routed block](doc/images/routed.png)
 
@@ -24,11 +25,11 @@ otherwise.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| whole sign-off, `func` and `shift`, SS, TT and FF | SIGNOFF PASS | PASS, 28 checks passed, 6 not applicable | run 6 |
+| whole sign-off, `func` and `shift`, SS, TT and FF | SIGNOFF PASS | PASS, 28 checks passed, 6 not applicable; run 7: 29 passed (record too) | runs 6 and 7 |
 | throughput, `bench_subband_cycles` | at most 2,560 | 2,414 | run 6, bench `+test=workload` |
 | bit-exact weights, RTL and both netlists | every bit | 12 of 12 runs pass; gate-level 24 of 24 from four starts | run 6, bench and gatesim; bench again at `71ae924` |
-| coverage, no exclusions | 90% of lines and branches | 99.0% lines, 98.8% branches | `make function` at `71ae924` |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (4 survivors below) | `make function` at `71ae924` |
+| coverage, no exclusions | 90% of lines and branches | 99.0% lines, 98.8% branches | `make function` at `71ae924`, and run 7 |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (4 survivors below) | `make function` at `71ae924`, and run 7 |
 | cells, planned 78,000 | at most 156,000 | 90,195 synthesized, 104,039 placed with taps and repairs | run 6 |
 | outline | 1.25 to 1 at 62% | 197.10 x 157.68 um at 62.06% (`runs/outline.rst`) | `make floorplan` at `9effa8f` |
 | setup WNS, `func`, SS, extracted | at least 0 | +15.1 ps (TNS 0) | run 6 |
@@ -61,11 +62,10 @@ testbench, constraints of both modes, floorplan, scan chains, placement,
 clock tree, routing, ECO, fill and GDS, built by `make finish` from committed
 files, and the whole sign-off of run 6.
 
-Run 6 signed off commit `5b88ac1`. The bench gained four directed subbands
-and a rate check after it (commit `efae81c`), and the coverage exclusions of
-that commit went again (`71ae924`). The RTL, constraints and flow are the
-same, so the layout is run 6's, but the whole sign-off has not been run
-again on the latest commit.
+Run 7 repeated the whole sign-off on commit `8214e40`, after the bench
+gained four directed subbands and a rate check and the coverage exclusions
+went. It passed every check it judges, the record check included, with the
+same layout figures as run 6 (`runs/excerpts/signoff_run7.txt`).
 
 Open:
 
