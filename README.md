@@ -102,7 +102,9 @@ reset simulation, sign-off's macros, grid, routing and slack checks
 on the routed DEF, the scan shift through every chain and
 the equivalence job on the routed netlist. A failure that `signoff/pending`
 does not list fails it. Each stage of the flow reruns only when the content
-of its inputs changes.
+of its inputs changes. On a clean checkout of commit `c1c4e48`, `.ci/run`
+passed in 56 minutes, the equivalence job taking 30 of them and ending as
+the listed miss `mmse-equiv`.
 
 `make signoff` builds everything from committed files, runs the whole
 sign-off, then the project's own checks: the Vt mix of the routed DEF, the
