@@ -4,6 +4,7 @@ if {![info exists env(MMSE_BUILD)]} {
     set env(MMSE_BUILD) build/mmse
 }
 source flow/settings.tcl
+source flow/route_settings.tcl
 # The final repair may use SLVT, so its views are read too.
 set threshold_flavours {RVT LVT SLVT}
 source flow/libraries.tcl
@@ -40,8 +41,7 @@ set_propagated_clock [all_clocks]
 if {[info exists env(MMSE_SPEF)]} {
     read_spef $env(MMSE_SPEF)
 } else {
-    # The tree's wires are priced as M5, where they are routed.
-    set_wire_rc -clock -layer M5
+    set_wire_rc -clock -layer $clock_wire_layer
     estimate_parasitics -placement
 }
 
@@ -95,7 +95,6 @@ foreach clock {clk apb_clk} {
     }
     dict set clock_pins $clock $pins
 }
-
 
 # Arrivals
 # Each register's arrival is midway between its early and late arrival of

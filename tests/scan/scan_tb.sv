@@ -109,24 +109,13 @@ module scan_tb;
   // APB clock is offset, so that no edges of the two clocks meet.
   initial begin
     clk = 1'b0;
-    #(PERIOD / 2.0);
-    forever begin
-      clk = 1'b1;
-      #(PERIOD / 2.0);
-      clk = 1'b0;
-      #(PERIOD / 2.0);
-    end
+    forever #(PERIOD / 2.0) clk = ~clk;
   end
 
   initial begin
     apb_clk = 1'b0;
-    #(PERIOD / 2.0 + 3170.0);
-    forever begin
-      apb_clk = 1'b1;
-      #(PERIOD / 2.0);
-      apb_clk = 1'b0;
-      #(PERIOD / 2.0);
-    end
+    #3170.0;
+    forever #(PERIOD / 2.0) apb_clk = ~apb_clk;
   end
 
   // Patterns
