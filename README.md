@@ -35,13 +35,13 @@ otherwise.
 | setup WNS, `func`, SS, extracted | at least 0 | +15.1 ps (TNS 0) | run 6 |
 | hold WNS, FF | at least 0 | +10.4 ps | run 6 |
 | port-register skew | 5% of the period (40.7 ps) | 14.4 ps at SS | run 6 |
-| port registers, own clock report | within 30 ps of the mean | +2.8 to +12.2 ps at the tree, all within on the extracted layout | `make clock-report` |
+| port registers, own clock report | within 30 ps of the mean | all 1,354 within 30 ps at the tree and on the extracted layout | `make clock-report` on run 6's layout |
 | clock insertion, SS | none stated | 276 ps mean at the registers | run 6 |
 | router violations, DRC, LVS | 0 | 0, 0 markers over 258 rules, 0 opens and 0 shorts | run 6 |
 | static IR drop | at most 3% | 1.01% VDD, 1.35% VSS | run 6 |
 | power, TT workload | none stated | 190.5 mW (register files 120.4 mW) | run 6 |
 | Vt mix, routed DEF | SLVT at most 32%, RVT at least 35% | RVT 71.1%, LVT 28.9%, SLVT 0% | `make vt-mix` on run 6's DEF |
-| no unknown control output after reset | none | none, both release orders | `make xprop` |
+| no unknown control output after reset | none | none, both release orders | `make xprop`, CI on `c1c4e48` |
 | scan shift through every chain | no mismatch | 8 chains, 16,420 registers, 20,884 bits as expected | `make scan` on run 6's netlist |
 | equivalence, routed netlist to RTL (own job) | proved | see `signoff/pending` (`mmse-equiv`) | `make equiv` |
 
