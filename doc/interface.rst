@@ -91,8 +91,10 @@ cycle, so the 34 G beats take at least 68 cycles and a whole subband at least
 324 cycles. H^H is taken at one beat a cycle, so after an H^H beat other
 than the last is taken, ``in_ready`` stays 1 in the next cycle.
 
-A subband starts only when one Gram buffer and one channel set are free and
-``accept`` is 1 as seen through its synchronizer. ``in_ready`` is a register
+A subband starts only when the next slot of the rotation, a Gram buffer and
+the channel set of the same number, is free and ``accept`` is 1 as seen
+through its synchronizer. With input waiting, the block holds three subbands
+at once: it takes subband q+2 while q+1 is factored and q is solved. ``in_ready`` is a register
 and cannot look at the beat on offer, so while a start waits the link still
 takes beat 0 into its buffer and then holds ``in_ready`` at 0 until the
 subband starts. No beat is lost.
@@ -312,7 +314,8 @@ the outcome depends on their order, the table gives it.
        checked so that no result buffer overflows.
    * - A subband arrives while the rotation is full
      - Beat 0 is taken into the link buffer, and ``in_ready`` then stays 0
-       until a Gram buffer and a channel set are free. No beat is lost.
+       until the Gram buffer and the channel set of the next slot are free.
+       No beat is lost.
    * - ``accept`` is cleared in the middle of a subband
      - The subband is received, factored, solved and drained. The next
        subband waits in the link with its beat 0 taken and ``in_ready`` at 0.

@@ -206,22 +206,32 @@ in which they came. The rotation is kept as a registered occupancy count with
 one state register per buffer, as in a banked queue, and never as pointer
 arithmetic.
 
-* Receive starts a subband only when one Gram buffer and one channel set are
-  both free and no received subband is still waiting for its factor or solve.
-  Until then the first beat waits in the link and ``in_ready`` stays low. Because of this
-  rule every busy state is held by at most one buffer, so the roles never need
-  an order between buffers.
-* The factor starts on a received Gram buffer once no other factor is running
-  and the lane stores are free. It first copies G into the lane stores.
-* The solve of a subband starts when its factor is done, its channel set is
-  received, and the previous solve is done.
+Gram buffer n and channel set n form slot n, and subbands take the slots in
+the fixed cyclic order 0, 1, 2, 0 and so on. Receive and the load path each
+hold a one-hot turn register that steps to the next slot when that role takes
+one. The later roles need no turn of their own, because each of them is held
+by at most one buffer at a time.
+
+* Receive starts a subband when the slot of its turn has both its Gram
+  buffer and its channel set free. Until then the first beat waits in the
+  link and ``in_ready`` stays low. A subband that is cut keeps the turn, so
+  the next one goes to the same slot.
+* The factor starts on the received Gram buffer of the load path's turn once
+  no other factor is running and no factored buffer still waits for its
+  solve. It first copies G into the lane stores. Until then the subband waits
+  in GRAM_RECEIVED.
+* The solve starts on the factored slot when the previous solve is done. Its
+  channel set was received with its Gram buffer.
 * The drain of a subband starts when its solve is done and the previous drain
   is done.
 
-With three of each, in steady state subband q+1 is factored while q is solved
-and q-1 drains, and subband q+2 is received. The rotation never deadlocks when
-``wt_ready`` stays low: the solve of the next subband waits for the drain,
-and receive waits for a free set.
+In steady state subband q+2 is received while q+1 is factored or waits
+factored and q is solved, so all three Gram buffers hold data. The drain of
+q-1 ends early in the solve of q and frees the channel set that q+2 takes.
+Two channel sets can then be received at once, which is why the solve takes
+its set by slot. The rotation never deadlocks when ``wt_ready`` stays low:
+the solved subband waits for the drain, the next solve runs and waits in its
+flush, and receive waits for the slot of its turn.
 
 Bandwidth per port and cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -244,7 +254,7 @@ Units
 =================  ======================  ===============================================================
 unit               module                  contents
 =================  ======================  ===============================================================
-input link         ``in_link``             registered ready, 2-entry skid buffer, beat counter, framing,
+input link         ``in_link``             registered ready, one-entry link buffer, beat counter, framing,
                                            half-rate G, writes G and H^H to the receiving buffers
 lane array         ``lane`` x LANES        operand select, factor store and its load port, 18x16 complex
                                            multiplier, alignment, accumulator, write-back, result buffer,

@@ -1,6 +1,8 @@
-// Input link and buffer writer. Beats enter a 2-entry skid buffer behind a registered
-// in_ready, and the writer takes them from its head: a G beat becomes two Gram words on
-// consecutive cycles and an H^H beat one write of two set macros. The writer tracks the
+// Input link and buffer writer. Beats enter a one-entry link buffer behind a registered
+// in_ready, and the writer takes them from it: a G beat becomes two Gram words on
+// consecutive cycles and an H^H beat one write of two set macros. An H^H beat leaves the
+// buffer in the cycle after it enters, so the link takes one a cycle; after a start beat or
+// a G beat in_ready is 0 for a cycle, so the buffer never has to hold a second beat. The writer tracks the
 // subband framing, so a misplaced in_first cuts the subband and a missing one drops beats.
 module in_link (
   input  logic         clk,
@@ -45,14 +47,13 @@ module in_link (
   logic [8:0] port_beat_next;
   logic       port_g_next;
 
-  // Skid buffer
-  logic [127:0] skid_data [2];
-  logic         skid_first [2];
-  logic [4:0]   skid_exp [2];
-  logic [1:0]   skid_valid;
+  // Link buffer
+  logic [127:0] buffer_data;
+  logic         buffer_first;
+  logic [4:0]   buffer_exp;
+  logic         buffer_valid;
   logic         pop;
-  logic [1:0]   skid_count;
-  logic [1:0]   skid_count_next;
+  logic         buffer_valid_next;
 
   // Writer
   logic         active;
@@ -102,8 +103,7 @@ module in_link (
     end
   end
 
-  assign skid_count = {skid_valid[1], skid_valid[0] & ~skid_valid[1]};
-  assign skid_count_next = skid_count + {1'b0, push} - {1'b0, pop};
+  assign buffer_valid_next = push || (buffer_valid && !pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -112,46 +112,34 @@ module in_link (
       port_beat <= '0;
       port_g <= 1'b1;
     end else begin
-      ready_q <= !(push && push_g) && ((skid_count_next == 2'd0) || ((skid_count_next == 2'd1) && !port_g_next));
+      ready_q <= !(push && push_g) && (!buffer_valid_next || !port_g_next);
       port_active <= port_active_next;
       port_beat <= port_beat_next;
       port_g <= port_g_next;
     end
   end
 
-  // Skid buffer, entry 0 is the head
+  // Link buffer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      skid_valid <= '0;
-      for (int entry = 0; entry < 2; entry++) begin
-        skid_data[entry] <= '0;
-        skid_first[entry] <= 1'b0;
-        skid_exp[entry] <= '0;
-      end
+      buffer_valid <= 1'b0;
+      buffer_data <= '0;
+      buffer_first <= 1'b0;
+      buffer_exp <= '0;
     end else begin
-      if (pop && skid_valid[1]) begin
-        skid_data[0] <= skid_data[1];
-        skid_first[0] <= skid_first[1];
-        skid_exp[0] <= skid_exp[1];
-      end else if (push && (pop || !skid_valid[0])) begin
-        skid_data[0] <= in_data;
-        skid_first[0] <= in_first;
-        skid_exp[0] <= in_exp;
+      if (push) begin
+        buffer_data <= in_data;
+        buffer_first <= in_first;
+        buffer_exp <= in_exp;
       end
-      if (push && (skid_count_next == 2'd2)) begin
-        skid_data[1] <= in_data;
-        skid_first[1] <= in_first;
-        skid_exp[1] <= in_exp;
-      end
-      skid_valid[0] <= skid_count_next != 2'd0;
-      skid_valid[1] <= skid_count_next == 2'd2;
+      buffer_valid <= buffer_valid_next;
     end
   end
 
   // Writer decisions
-  assign head_valid = skid_valid[0];
-  assign head_first = skid_first[0];
-  assign head_data = skid_data[0];
+  assign head_valid = buffer_valid;
+  assign head_first = buffer_first;
+  assign head_data = buffer_data;
   assign last_h = h_beat == 8'(H_BEATS - 1);
 
   // A start follows the previous one by at least three cycles (a cut waits for the hold
@@ -244,7 +232,7 @@ module in_link (
     end else begin
       rx_start <= can_start;
       if (can_start) begin
-        rx_exp <= skid_exp[0];
+        rx_exp <= buffer_exp;
       end
       rx_done <= take_h & last_h;
       rx_abort <= cut;
@@ -252,9 +240,9 @@ module in_link (
     end
   end
 
-  // Skid buffer overflow
-  skid_overflow : assert property (
-    @(posedge clk) disable iff (!rst_n) !(push && !pop && skid_valid[1])
-  ) else $error("in_link: beat taken with the skid buffer full");
+  // A beat never meets a full buffer that does not empty in the same cycle
+  buffer_overflow : assert property (
+    @(posedge clk) disable iff (!rst_n) !(push && buffer_valid && !pop)
+  ) else $error("in_link: beat taken with the link buffer full");
 
 endmodule

@@ -131,8 +131,21 @@ module lane #(
   logic [31:0] operand_3;
   logic [31:0] operand_4;
 
+  // An index past the store reads zero rather than x, so that every register of the RTL has
+  // one defined next value for the equivalence check.
+  logic [31:0] store_read;
+
+  always_comb begin
+    store_read = 32'd0;
+    for (int entry = 0; entry < 17; entry++) begin
+      if (read_index == 5'(entry)) begin
+        store_read = store[entry];
+      end
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
-    operand_2 <= kind[1][1] ? set_operand : store[read_index];
+    operand_2 <= kind[1][1] ? set_operand : store_read;
     operand_3 <= operand_2;
     operand_4 <= operand_3;
   end

@@ -2,7 +2,11 @@
 // the factor broadcast, and the result path into the Gram buffer. The factor runs in clusters,
 // one a row, whose critical term must issue 17 to 20 cycles after the previous pivot term, so
 // solve row-steps only start when they end before the latest start of the next cluster. Every
-// buffer has its own state register, and each busy state is held by at most one buffer.
+// buffer has its own state register. Gram buffer n and channel set n form slot n, and the
+// slots take subbands in the fixed cyclic order 0, 1, 2: receive and load each hold a one-hot
+// turn register that steps to the next slot when the role takes one, so a subband never
+// overtakes another. Two slots may hold received subbands at once; every other busy state is
+// held by at most one buffer.
 module sequencer #(
   parameter int LANES = 8
 ) (
@@ -197,25 +201,31 @@ module sequencer #(
     end
   end
 
-  // lowest free buffer of each kind
-  logic [2:0] gram_first_free;
-  logic [2:0] set_first_free;
+  // Turns of the roles that may choose between slots: receive takes the slot after the last
+  // one received, and the load path the slot after the last one loaded. A receive that is cut
+  // keeps its turn, so the next subband goes to the same slot.
+  logic [2:0] rx_turn;
+  logic [2:0] load_turn;
 
-  assign gram_first_free = gram_free & ~(gram_free << 1) & ~(gram_free << 2);
-  assign set_first_free = set_free & ~(set_free << 1) & ~(set_free << 2);
-
-  // one subband waits in RECEIVED at a time, which keeps every busy role unique and in order
-  assign rx_free = (|gram_free) && (|set_free) && !(|gram_receiving) && !(|set_receiving) &&
-                   !(|gram_received) && !(|set_received);
+  // Receive waits until the slot of its turn has both its Gram buffer and its channel set free.
+  // With input waiting, subband q+2 is then received while q+1 is factored or waits factored
+  // and q is solved.
+  assign rx_free = |(rx_turn & gram_free & set_free) && !(|gram_receiving) && !(|set_receiving);
   // The receive targets are registered and hold from the start of a subband to its end, so
   // the macro write enables come straight from flops.
+  assign rx_gram_select = rx_turn;
+  assign rx_set_select = rx_turn;
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rx_gram_select <= 3'b001;
-      rx_set_select <= 3'b001;
-    end else if (!rx_start && !(|gram_receiving)) begin
-      rx_gram_select <= gram_first_free;
-      rx_set_select <= set_first_free;
+      rx_turn <= 3'b001;
+      load_turn <= 3'b001;
+    end else begin
+      if (rx_done) begin
+        rx_turn <= {rx_turn[1:0], rx_turn[2]};
+      end
+      if (load_begin) begin
+        load_turn <= {load_turn[1:0], load_turn[2]};
+      end
     end
   end
   assign drain_set_select = set_draining;
@@ -242,8 +252,13 @@ module sequencer #(
 
   // a solved set waits while another is solved, so that subbands leave in order
   assign drain_begin = (|set_solved) && !(|set_draining) && !drain_busy;
-  assign solve_begin = (|gram_factored) && (|set_received) && !(|set_solving) && !solve_active;
-  assign load_begin = (|gram_received) && !(|gram_loading) && !(|gram_factoring) && !(|gram_factored);
+  // The solve takes the factored slot, whose set is received with it; a second received set
+  // belongs to a later subband and waits.
+  assign solve_begin = |(gram_factored & set_received) && !(|set_solving) && !solve_active;
+  // One factor at a time, and at most one factored buffer waits for its solve: a later
+  // subband waits in GRAM_RECEIVED meanwhile.
+  assign load_begin = |(gram_received & load_turn) && !(|gram_loading) && !(|gram_factoring) &&
+                      !(|gram_factored);
 
   logic drain_busy;
   logic solve_active;
@@ -273,7 +288,7 @@ module sequencer #(
             end
           end
           GRAM_RECEIVED: begin
-            if (load_begin) begin
+            if (load_begin && load_turn[index]) begin
               gram_state[index] <= GRAM_LOADING;
             end
           end
@@ -316,7 +331,7 @@ module sequencer #(
             end
           end
           SET_RECEIVED: begin
-            if (solve_begin) begin
+            if (solve_begin && gram_factored[index]) begin
               set_state[index] <= SET_SOLVING;
             end
           end
@@ -841,7 +856,7 @@ module sequencer #(
   always_ff @(posedge clk) begin
     if (solve_begin) begin
       solve_gram <= gram_factored;
-      solve_set <= set_received;
+      solve_set <= gram_factored;
       for (int index = 0; index < 3; index++) begin
         if (gram_factored[index]) begin
           solve_exponent <= gram_exponent[index];
