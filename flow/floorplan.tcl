@@ -38,19 +38,15 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# The die is 1.25 wide to 1 tall, and the core holds the scan netlist and the
-# macros at the starting utilization.
+# The outline was fixed at RTL freeze, where the core held the frozen scan
+# netlist and the macros at 62% in a die of 1.25 wide to 1 tall. It stays at
+# that size, and the utilization of the netlist at hand is reported.
 set row_height 0.27
 set site_width 0.054
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
 set m $core_margin
-set a $aspect_ratio
-set die_height [expr {(2 * $m * ($a + 1) + sqrt(4 * $m * $m * ($a + 1) ** 2 - 4 * $a * (4 * $m * $m - $core_target))) / (2 * $a)}]
-set core_rows [expr {round(($die_height - 2 * $m) / $row_height)}]
 set core_height [expr {$core_rows * $row_height}]
-set die_height [expr {$core_height + 2 * $m}]
-set core_sites [expr {round(($a * $die_height - 2 * $m) / $site_width)}]
 set core_width [expr {$core_sites * $site_width}]
+set die_height [expr {$core_height + 2 * $m}]
 set die_width [expr {$core_width + 2 * $m}]
 
 initialize_floorplan -site $site \

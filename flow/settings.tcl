@@ -12,8 +12,9 @@ set threshold_flavours {RVT LVT}
 set macro_master fakeregfile_128x64
 
 # Floorplan
-set utilization 0.62
-set aspect_ratio 1.25
+# Core of 3,570 sites by 568 rows, fixed at RTL freeze
+set core_sites 3570
+set core_rows 568
 # 8 rows and 5 x 0.432 um, so rows, sites and the M4 and M5 tracks all start
 # in step at the core's corner.
 set core_margin 2.16

@@ -16,6 +16,8 @@ UTILIZATION = 62.0
 UTILIZATION_TOLERANCE = 1.0
 ASPECT_RATIO = 1.25
 ASPECT_TOLERANCE = 0.01
+# Outline fixed at RTL freeze
+DIE_SIZE = (197.10, 157.68)
 MACRO = "fakeregfile_128x64"
 MACRO_HALO = 2.0
 TOP_LAYER = 7
@@ -128,6 +130,8 @@ def check_outline(floorplan, sizes):
     x0, y0, x1, y1 = floorplan.die
     aspect = (x1 - x0) / (y1 - y0)
     check(abs(aspect - ASPECT_RATIO) <= ASPECT_TOLERANCE, f"die {x1 - x0:.2f} x {y1 - y0:.2f} um, aspect {aspect:.3f} (target {ASPECT_RATIO})")
+    check(abs((x1 - x0) - DIE_SIZE[0]) < 0.005 and abs((y1 - y0) - DIE_SIZE[1]) < 0.005,
+          f"die {x1 - x0:.2f} x {y1 - y0:.2f} um (fixed at {DIE_SIZE[0]:.2f} x {DIE_SIZE[1]:.2f})")
     core = (min(r[0] for r in floorplan.rows), min(r[1] for r in floorplan.rows),
             max(r[2] for r in floorplan.rows), max(r[3] for r in floorplan.rows))
     core_area = (core[2] - core[0]) * (core[3] - core[1])
