@@ -8,10 +8,10 @@ SIGNOFF := signoff run signoff/mmse.toml
 include flow/flow.mk
 include flow/route.mk
 
-.PHONY: ci model cases bench function xprop early routed scan equiv vt-mix clock-report signoff
+.PHONY: ci model cases bench function xprop rotation early routed scan equiv vt-mix clock-report signoff
 
 # What CI runs on every landing
-ci: model function place early xprop routed scan equiv
+ci: model function place early xprop rotation routed scan equiv
 
 # Reference model self-test and the bench vectors it writes
 model:
@@ -32,6 +32,10 @@ function:
 # Four-state check: no control output unknown after reset
 xprop:
 	tests/xprop/run.sh
+
+# Rotation, macro use and lane clock gating, watched inside the testbench
+rotation:
+	tests/rotation/run.sh
 
 # Constraints and taps of the placed design
 early: place
