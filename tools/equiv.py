@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Equivalence of a netlist of the flow with the RTL: tools/equiv.py NETLIST WORK_DIR."""
+"""Equivalence of the routed netlist with the RTL: tools/equiv.py NETLIST WORK_DIR.
+
+The synthesized netlist beside NETLIST (synth.v) is proved against the RTL, then NETLIST
+against the synthesized one, register by register.
+"""
 
 import json
 import os
@@ -7,6 +11,7 @@ import re
 import shutil
 import subprocess
 import sys
+import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -79,24 +84,35 @@ def name_registers(reference, netlist):
     netlist.write_text(CELL_TAG.sub(untag, netlist.read_text()))
 
 
-def main():
-    if len(sys.argv) != 3:
-        fail("usage: tools/equiv.py NETLIST WORK_DIR")
-    netlist = Path(sys.argv[1]).resolve()
-    work = Path(sys.argv[2]).resolve()
-    if not netlist.is_file():
-        fail(f"no netlist at {netlist}")
-
-    # The checker refuses inputs in its own folder and paths through links.
+def prepare(work):
+    """The checker refuses inputs in its own folder and paths through links."""
     work = Path(os.path.realpath(work))
     inputs = work / "in"
     shutil.rmtree(work, ignore_errors=True)
     inputs.mkdir(parents=True)
+    return work, inputs
 
-    design = json.loads((ROOT / "design.json").read_text())
-    libs = libraries()
 
-    # Reference from the RTL
+def run_job(work, job_text, golden, candidate):
+    (work / "job.yaml").write_text(job_text + f"budget_wall_s: {WALL_SECONDS}\n" f"threads: {THREADS}\n")
+    started = time.monotonic()
+    try:
+        result = subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=work, capture_output=True,
+                                text=True, timeout=WALL_SECONDS + 300)
+    except subprocess.TimeoutExpired:
+        fail(f"{candidate} against {golden}: time-out")
+    log = result.stdout + result.stderr
+    (work / "eqcheck.log").write_text(log)
+    verdicts = [line for line in log.splitlines() if "Verdict:" in line]
+    verdict = verdicts[-1].split("Verdict:", 1)[1].strip() if verdicts else "no verdict"
+    if result.returncode != 0 or not verdict.startswith("EQUIVALENT"):
+        fail(f"{candidate} against {golden}: {verdict}, see {work / 'eqcheck.log'}")
+    print(f"equal: {candidate} against {golden} in {time.monotonic() - started:.0f} s ({verdict})")
+
+
+def prove_synthesis(design, libs, synthesized, work):
+    """The synthesized netlist against a reference written from the RTL, with registers free."""
+    work, inputs = prepare(work)
     reference = inputs / "ref.v"
     command = ["gatesyn", "ref", "--top", design["top"], "--remove-port", "scan_out",
                "--lib", str(LIB_DIR / "asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib"),
@@ -108,56 +124,87 @@ def main():
     if result.returncode != 0 or not reference.is_file():
         fail(f"reference not written, see {work / 'ref.log'}")
 
-    strip_scan_out(netlist, inputs / "net.v")
+    strip_scan_out(synthesized, inputs / "net.v")
     name_registers(reference, inputs / "net.v")
 
-    # The RTL reads past the end of the lane store and assigns x, which
-    # synthesis may fill as it likes. Under free x the netlist would have to
-    # match every value, so any x in the findings makes them don't-cares.
+    # The RTL assigns no x, but the reference gives an if/else chain whose
+    # register loads only under one of its arms an x default arm, which no
+    # load can take. Under free x the search for the register relation did
+    # not end in 25 minutes, so an x that the findings name is a don't-care.
     findings = (inputs / "findings.txt").read_text().split("\n")
-    open_values = {"x", "undriven", "full_case", "parallel_case"}
-    golden_x = "dont_care" if any(line.split(" ", 1)[0] in open_values for line in findings) else "free"
+    open_values = [line for line in findings if line.split(" ", 1)[0] in {"x", "undriven", "full_case", "parallel_case"}]
+    for line in open_values:
+        print(f"note: the reference holds {line}, taken as a don't-care")
+    golden_x = "dont_care" if open_values else "free"
 
-    stages = netlist.parent / "synth_stages"
+    stages = synthesized.parent / "synth_stages"
     hints = ""
     if stages.is_dir():
         shutil.copytree(stages, inputs / "stages")
         hints = "hints: ['in/stages']\n"
 
     # Scan is held off and both clocks are listed, so glitches and crossings are left unchecked.
-    job = work / "job.yaml"
-    job.write_text(
-        "input_paths:\n"
-        "  - ['in/ref.v', 'in/ref.v.boxes']\n"
-        "  - ['in/net.v', 'in/ref.v.boxes']\n"
-        f"verilog_design1_top: '{design['top']}'\n"
-        f"verilog_design2_top: '{design['top']}'\n"
-        f"liberty_files: [{', '.join(repr(str(path)) for path in libs)}]\n"
-        "mode: replace\n"
-        f"golden_x: {golden_x}\n"
-        "coarse_cells: true\n"
-        "clock: ['clk', 'apb_clk']\n"
-        "control_rule: off\n"
-        "constants: {scan_en: 0, scan_mode: 0}\n"
-        "reset: {rst_n: 0, apb_rst_n: 0}\n"
-        "reset_cycles: 3\n"
-        "unset_registers: chosen_after_reset\n"
-        + hints +
-        f"budget_wall_s: {WALL_SECONDS}\n"
-        f"threads: {THREADS}\n")
+    run_job(work,
+            "input_paths:\n"
+            "  - ['in/ref.v', 'in/ref.v.boxes']\n"
+            "  - ['in/net.v', 'in/ref.v.boxes']\n"
+            f"verilog_design1_top: '{design['top']}'\n"
+            f"verilog_design2_top: '{design['top']}'\n"
+            f"liberty_files: [{', '.join(repr(str(path)) for path in libs)}]\n"
+            "mode: replace\n"
+            f"golden_x: {golden_x}\n"
+            "coarse_cells: true\n"
+            "clock: ['clk', 'apb_clk']\n"
+            "control_rule: off\n"
+            "constants: {scan_en: 0, scan_mode: 0}\n"
+            "reset: {rst_n: 0, apb_rst_n: 0}\n"
+            "reset_cycles: 3\n"
+            "unset_registers: chosen_after_reset\n"
+            + hints,
+            "the RTL", synthesized.name)
 
-    try:
-        result = subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=work, capture_output=True,
-                                text=True, timeout=WALL_SECONDS + 300)
-    except subprocess.TimeoutExpired:
-        fail("time-out")
-    log = result.stdout + result.stderr
-    (work / "eqcheck.log").write_text(log)
-    verdicts = [line for line in log.splitlines() if "Verdict:" in line]
-    verdict = verdicts[-1].split("Verdict:", 1)[1].strip() if verdicts else "no verdict"
-    if result.returncode != 0 or not verdict.startswith("EQUIVALENT"):
-        fail(f"{netlist.name}: {verdict}, see {work / 'eqcheck.log'}")
-    print(f"EQUIV PASS: {netlist.name} equals the RTL ({verdict})")
+
+def prove_layout(design, libs, synthesized, netlist, work):
+    """The routed netlist against the synthesized one, register by register.
+
+    Layout keeps every register under its name and polarity and adds only
+    buffers, resized cells, scan multiplexers, taps and fill, so the registers
+    pair one to one. The scan outputs exist only in the routed chains and come
+    off both copies, and scan is held off.
+    """
+    work, inputs = prepare(work)
+    strip_scan_out(synthesized, inputs / "synth.v")
+    strip_scan_out(netlist, inputs / "net.v")
+    run_job(work,
+            "input_paths:\n"
+            "  - ['in/synth.v']\n"
+            "  - ['in/net.v']\n"
+            f"verilog_design1_top: '{design['top']}'\n"
+            f"verilog_design2_top: '{design['top']}'\n"
+            f"liberty_files: [{', '.join(repr(str(path)) for path in libs)}]\n"
+            "registers: paired\n"
+            "clock: ['clk', 'apb_clk']\n"
+            "control_rule: off\n"
+            "constants: {scan_en: 0, scan_mode: 0}\n",
+            synthesized.name, netlist.name)
+
+
+def main():
+    if len(sys.argv) != 3:
+        fail("usage: tools/equiv.py NETLIST WORK_DIR")
+    netlist = Path(sys.argv[1]).resolve()
+    synthesized = netlist.parent / "synth.v"
+    work = Path(sys.argv[2]).resolve()
+    for path in (netlist, synthesized):
+        if not path.is_file():
+            fail(f"no netlist at {path}")
+
+    design = json.loads((ROOT / "design.json").read_text())
+    libs = libraries()
+    if netlist != synthesized:
+        prove_layout(design, libs, synthesized, netlist, work / "layout")
+    prove_synthesis(design, libs, synthesized, work / "synthesis")
+    print(f"EQUIV PASS: {netlist.name} equals the RTL")
 
 
 if __name__ == "__main__":
