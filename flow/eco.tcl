@@ -29,18 +29,111 @@ foreach corner {slow fast} {
 puts [format "ECO start: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
     [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
 
+# Cells and their nets
+# A repair takes the wires off the nets that it cuts, but a net that keeps
+# its driver and hands its loads to a new buffer keeps its old wires out to
+# the loads that it lost. One Gram write-data net so kept its route around
+# the Gram stack, 49 fF of wire, and had 498 ps of slew at its only load. Every signal
+# net of a new, resized or moved cell therefore loses its wires and is routed
+# afresh.
+proc cell_states {} {
+    set states [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set states [$inst getName] "[[$inst getMaster] getName] [$inst getLocation]"
+    }
+    return $states
+}
+
+proc clear_changed_wires {before} {
+    set nets [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq "[[$inst getMaster] getName] [$inst getLocation]"} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    set cleared 0
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr cleared
+        }
+    }
+    puts "Wires cleared: $cleared of [dict size $nets] nets of changed cells"
+}
+
 # Repair
+set before [cell_states]
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 repair_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
 detailed_placement
 check_placement
+clear_changed_wires $before
 global_route -end_incremental
 
 # Routes of the changed nets
 set route_report eco
 source flow/detailed_route.tcl
 puts "Antenna violations: [check_antennas -report_file $build_dir/reports/eco_antenna.rpt]"
+
+extract_parasitics -ext_model_file $rc_rules
+write_spef $build_dir/eco.spef
+
+# Slew on the extracted routes
+# A net that crosses the macro stacks can detour around them, which only the
+# extracted routes show. The drivers of pins within the margin of their slew
+# limit become the strongest buffer of their flavour, which changes no
+# connection, and their nets are routed again.
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/eco.spef
+}
+# The kit's limit is 320 ps. The tighter limit holds only in this session,
+# since the database keeps no constraints.
+set_max_transition [expr {320.0 * (1.0 - $eco_slew_margin / 100.0)}] [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+
+set drivers {}
+foreach line [split $slew_report "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
+    set net [get_nets -of_objects [get_pins $pin_name]]
+    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+        set inst [get_cells -of_objects $driver]
+        dict set drivers [get_full_name $inst] [get_property $inst ref_name]
+    }
+}
+set before [cell_states]
+global_route -start_incremental
+set upsized 0
+dict for {inst master} $drivers {
+    if {![regexp {^BUFx\d+f?_ASAP7_75t_(R|L|SL)$} $master -> flavour]} {
+        puts "Slew: driver $inst ($master) is no buffer and stays"
+        continue
+    }
+    set strongest BUFx12f_ASAP7_75t_$flavour
+    if {$master ne $strongest} {
+        replace_cell $inst $strongest
+        puts "Slew: $inst $master -> $strongest"
+        incr upsized
+    }
+}
+puts "Slew: [dict size $drivers] drivers within the margin, $upsized sized up"
+detailed_placement
+check_placement
+clear_changed_wires $before
+global_route -end_incremental
+set route_report eco_slew
+source flow/detailed_route.tcl
+puts "Antenna violations: [check_antennas -report_file $build_dir/reports/eco_slew_antenna.rpt]"
 
 # Results
 write_db $build_dir/eco.odb

@@ -57,8 +57,10 @@ $(STAMPS)/global_route-$(GLOBAL_ROUTE_HASH): $(STAMPS)/cts-$(CTS_HASH)
 		|| (tail -5 $(LOGS)/congestion_picture.log; exit 1)
 	@touch $@
 
-# A stage passes only with no router or antenna violation: $(call require_clean,STAGE)
-require_clean = grep -q "^Router violations: 0$$" $(LOGS)/$(1).log && grep -q "^Antenna violations: 0$$" $(LOGS)/$(1).log \
+# A stage passes only with no router or antenna violation, and a stage that
+# routes twice by its last counts: $(call require_clean,STAGE)
+require_clean = grep "^Router violations:" $(LOGS)/$(1).log | tail -1 | grep -q ": 0$$" \
+	&& grep "^Antenna violations:" $(LOGS)/$(1).log | tail -1 | grep -q ": 0$$" \
 	|| (echo "The $(1) layout is not clean: see $(REPORTS)/$(1)_check.rpt"; exit 1)
 
 # Detailed routing, the router's checks and extracted timing
