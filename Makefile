@@ -7,8 +7,10 @@ SIGNOFF := signoff run signoff/mmse.toml
 
 include flow/flow.mk
 include flow/route.mk
+include flow/handoff.mk
 
-.PHONY: ci model cases bench function xprop rotation early routed scan equiv vt-mix clock-report signoff
+.PHONY: ci model cases bench function xprop rotation early routed scan equiv vt-mix clock-report signoff \
+	floorplan-picture timing-excerpt
 
 # What CI runs on every landing
 ci: model function place early xprop rotation routed scan equiv
@@ -41,11 +43,11 @@ rotation:
 early: place
 	$(SIGNOFF) --early $(MMSE_BUILD)/place.def --out $(BUILD)/signoff/early
 
-# The routed block: macros, supplies, router DRC, opens and shorts, and slack
-# in both modes. The early run holds the constraints and endpoints. A failure
-# that signoff/pending does not list fails the verdict.
+# The routed block: macros, supplies, router DRC, opens and shorts, slack in
+# both modes, and slew and load at every pin. The early run holds the
+# constraints and endpoints.
 routed: finish
-	$(SIGNOFF) --only macros,grid,routing,slack --out $(BUILD)/signoff/routed
+	$(SIGNOFF) --only macros,grid,routing,slack,electrical --out $(BUILD)/signoff/routed
 
 # Scan shift through every chain of the routed netlist
 scan: finish
@@ -61,6 +63,17 @@ clock-report: finish
 		|| (tail -5 $(LOGS)/clock_report_final.log; exit 1)
 	@grep "^Clock report" $(LOGS)/clock_report_final.log
 
+# Picture of the routed block with its cells coloured by floorplan column
+floorplan-picture: finish
+	MMSE_PICTURE_DEF=$(MMSE_BUILD)/final.def MMSE_PICTURE=$(REPORTS)/floorplan.png \
+		$(call picture_step,flow/floorplan_picture.tcl) > $(LOGS)/floorplan_picture.log 2>&1 \
+		|| (tail -5 $(LOGS)/floorplan_picture.log; exit 1)
+	@grep "^Picture" $(LOGS)/floorplan_picture.log
+
+# Worst setup paths at SS and hold paths at FF of the last whole sign-off
+timing-excerpt:
+	python3 scripts/timing_excerpt.py $(BUILD)/signoff/mmse $(BUILD)/signoff/timing_excerpt.rst
+
 # The whole sign-off from a clean checkout, then the checks that it does not
 # make. Each runs even when one before it fails, and make fails at the end.
 signoff: finish
@@ -69,8 +82,6 @@ signoff: finish
 	$(MAKE) -k --no-print-directory vt-mix clock-report xprop scan || status=1; \
 	exit $$status
 
-# Routed netlist against the RTL. A miss fails unless signoff/pending lists it
-# under mmse-equiv.
+# Routed netlist against the RTL, through the synthesized netlist
 equiv: finish
-	$(call prove_netlist,$(MMSE_BUILD)/final.v,$(abspath $(BUILD))/equiv) || \
-		(grep -q "^mmse-equiv " signoff/pending && echo "listed miss: mmse-equiv, see signoff/pending")
+	$(call prove_netlist,$(MMSE_BUILD)/final.v,$(abspath $(BUILD))/equiv)
