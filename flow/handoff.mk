@@ -1,0 +1,67 @@
+# Hand-off views of mmse for the SoC top
+#
+# Included after flow/route.mk. Every view is built afresh from the final
+# layout in $(MMSE_BUILD), read back once by the tool a top would use, and
+# listed in a manifest only when every read-back passes.
+
+HANDOFF_DIR ?= $(MMSE_BUILD)/handoff
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+HANDOFF_WORK := $(HANDOFF_DIR)/work
+HANDOFF_LOGS := $(HANDOFF_DIR)/logs
+export HANDOFF_DIR
+
+# One tool run on a script: $(call handoff_run,STEP,LOG,SCRIPT)
+handoff_run = $(call $(1),$(3)) > $(HANDOFF_LOGS)/$(2).log 2>&1 || { tail -20 $(HANDOFF_LOGS)/$(2).log; exit 1; }
+
+.PHONY: handoff
+handoff: finish
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_WORK) $(HANDOFF_LOGS)
+
+	@# Layout, netlist and parasitics as sign-off reads them
+	cp $(MMSE_BUILD)/final.gds $(HANDOFF_DIR)/mmse.gds
+	cp $(MMSE_BUILD)/final.v $(HANDOFF_DIR)/mmse.v
+	cp $(MMSE_BUILD)/final.spef $(HANDOFF_DIR)/mmse.spef
+
+	@# Abstract
+	$(call handoff_run,layout_step,abstract,flow/handoff/abstract.tcl)
+	python3 scripts/handoff_readback.py lef $(HANDOFF_DIR)/mmse.lef $(HANDOFF_DIR)/mmse.v
+
+	@# Liberty models, one run for each corner and mode
+	@# The models are written from the mode's SDC less set_driving_cell,
+	@# which would put the clock port's driver into every arc.
+	for mode in $(HANDOFF_MODES); do \
+		grep -q '^set_driving_cell' constraints/$$mode.sdc || { echo "constraints/$$mode.sdc has no set_driving_cell to take out"; exit 1; }; \
+		grep -v '^set_driving_cell' constraints/$$mode.sdc > $(HANDOFF_WORK)/$${mode}_model.sdc; \
+		for corner in $(HANDOFF_CORNERS); do \
+			HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner $(call handoff_run,layout_step,timing_model_$${mode}_$$corner,flow/handoff/timing_model.tcl); \
+		done; \
+	done
+
+	@# Stand-alone SDC, one run for each corner and mode
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+		HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner $(call handoff_run,layout_step,sdc_$${mode}_$$corner,flow/handoff/sdc.tcl); \
+		grep -h "^Stand-alone SDC" $(HANDOFF_LOGS)/sdc_$${mode}_$$corner.log; \
+	done; done
+
+	python3 scripts/vt_mix.py $(MMSE_BUILD)/final.def $(HANDOFF_DIR)/vt_mix.rpt
+
+	@# Read-backs
+	$(call handoff_run,open_layout_step,read_abstract,flow/handoff/read_abstract.tcl)
+	$(KLAYOUT_PYTHON) scripts/handoff_readback.py gds $(HANDOFF_DIR)/mmse.gds $(HANDOFF_DIR)/mmse.lef > $(HANDOFF_LOGS)/read_gds.log 2>&1 || true
+	$(call handoff_run,open_layout_step,read_liberty,flow/handoff/read_liberty.tcl)
+	$(call handoff_run,open_layout_step,read_netlist,flow/handoff/read_netlist.tcl)
+	python3 scripts/handoff_readback.py wrapper $(HANDOFF_DIR)/mmse.v $(HANDOFF_WORK)/mmse_wrapper.v
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+		HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner $(call handoff_run,open_layout_step,read_sdc_$${mode}_$$corner,flow/handoff/read_sdc.tcl); \
+	done; done
+	for corner in $(HANDOFF_CORNERS); do \
+		HANDOFF_CORNER=$$corner $(call handoff_run,open_layout_step,model_arcs_$$corner,flow/handoff/model_arcs.tcl); \
+	done
+
+	@# Record and manifest
+	python3 scripts/handoff_readback.py summary $(HANDOFF_DIR) --def $(MMSE_BUILD)/final.def \
+		--corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) > $(HANDOFF_DIR)/readback.rpt; \
+		status=$$?; cat $(HANDOFF_DIR)/readback.rpt; exit $$status
+	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) --source $(MMSE_BUILD) --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES)
