@@ -63,11 +63,13 @@ clock-report: finish
 		|| (tail -5 $(LOGS)/clock_report_final.log; exit 1)
 	@grep "^Clock report" $(LOGS)/clock_report_final.log
 
-# Picture of the routed block with its cells coloured by floorplan column
+# Picture of the routed block with its cells coloured by floorplan column,
+# cut to 64 colours for the README (doc/images/floorplan.png)
 floorplan-picture: finish
-	MMSE_PICTURE_DEF=$(MMSE_BUILD)/final.def MMSE_PICTURE=$(REPORTS)/floorplan.png \
+	MMSE_PICTURE_DEF=$(MMSE_BUILD)/final.def MMSE_PICTURE=$(REPORTS)/floorplan_full.png \
 		$(call picture_step,flow/floorplan_picture.tcl) > $(LOGS)/floorplan_picture.log 2>&1 \
 		|| (tail -5 $(LOGS)/floorplan_picture.log; exit 1)
+	convert $(REPORTS)/floorplan_full.png -colors 64 PNG8:$(REPORTS)/floorplan.png
 	@grep "^Picture" $(LOGS)/floorplan_picture.log
 
 # Worst setup paths at SS and hold paths at FF of the last whole sign-off

@@ -5,9 +5,11 @@ The plan was reviewed before design work, by working concrete cases through
 it and recomputing its budgets, and only faults that a case could show were
 kept. Rows R1 to R10 are the faults of the first round, N1 is the finding
 that was not taken as a fault, and S1 comes from a second round. Rows P1 to
-P3 came from probes of the bench runs after RTL freeze. The fixes
-are in the plan and in the *Markermeer-MMSE specification*. A row is closed
-when the test or run that covers it has passed in full.
+P3 came from probes of the bench runs after RTL freeze, and rows F1 to F6
+from reading the signed-off block against the requirements, which reopened
+the RTL. The fixes are in the plan and in the *Markermeer-MMSE
+specification*. A row is closed when the test or run that covers it has
+passed in full.
 
 .. list-table::
    :header-rows: 1
@@ -57,7 +59,8 @@ when the test or run that covers it has passed in full.
        cycles.
      - assertion in the sequencer (pivot chain at most 16 cycles); placed
        timing at SS
-     - assertion passes in every bench run; placed timing met at SS; routed timing open
+     - closed: the assertion passes in every bench run, and routed timing is
+       met at SS on the extracted layout (run 8)
    * - R4
      - Copying G into the lane factor stores went through the broadcast and
        took 136 issue slots, for 2,496 cycles a subband and 2.5% margin.
@@ -88,7 +91,8 @@ when the test or run that covers it has passed in full.
        fixed amount.
      - ``+test=directed`` (pivots across the exponent range); placed timing
        of the lane at SS
-     - passes: +test=directed; placed timing met at SS; routed timing open
+     - closed: +test=directed passes, and routed timing is met at SS on the
+       extracted layout (run 8)
    * - R7
      - A positive definite G with d_1 = 2 gives l_21 = 50. With full-scale H^H
        rows the intermediate reaches y_{1,63} = -64,510, almost twice full
@@ -160,25 +164,107 @@ when the test or run that covers it has passed in full.
      - The third Gram buffer is never used. A receive starts only when no
        channel set is still RECEIVED, so at most two Gram buffers are busy,
        and the plan's overlap (q+2 received while q+1 is factored and q is
-       solved) does not happen. The workload still meets its goal at 2,414
-       cycles a subband.
+       solved) does not happen.
      - low
-     - none yet; the RTL is frozen and throughput is met
-     - bench probe over the 12 runs; ``gram_state`` reset mutant survives
-     - open
+     - taken up as F1
+     - see F1
+     - closed with F1
    * - P2
      - The second entry of the input link's skid buffer is never filled,
        since ``in_ready`` rises only when the buffer will be empty or hold
        one H^H beat that the writer takes in the next cycle.
      - low
-     - none; the entry costs area only
-     - bench probe over the 12 runs; lines 132 to 135 and 141 of the input
-       link stay uncovered
-     - open
+     - taken up as F2
+     - see F2
+     - closed with F2
    * - P3
      - A Gram buffer never waits in GRAM_RECEIVED, because ``load_begin``
        holds in the cycle it gets there.
      - low
-     - none; the state costs a few gates
-     - coverage, one branch of the sequencer uncovered
-     - open
+     - taken up as F2
+     - see F2
+     - closed with F2
+   * - F1
+     - With ``in_valid`` held high in ``+test=workload``, Gram buffer 2 is
+       never written, so one of the 15 macros holds no data and a fault in
+       its paths passes every bench run. The receive rule of the Rotation
+       section (no received subband still waiting) contradicts its own
+       steady state, and lowest-free allocation never reaches the third
+       buffer.
+     - high
+     - Gram buffer n and channel set n form slot n, taken in the fixed cyclic
+       order 0, 1, 2 by a one-hot turn for receive and one for the load path.
+       Receive starts when the slot of its turn is free, so q+2 is received
+       while q+1 is factored or waits factored and q is solved. The solve
+       takes its channel set by slot. The specification and the interface
+       state the rule.
+     - ``+test=workload`` (``waiting_subbands_max`` at least 3, at most
+       2,560 cycles a subband), ``+test=stalls`` (``wt_ready`` low for
+       12,000 cycles), resets with three subbands waiting in the core, APB
+       and both-reset tests; ``make rotation`` (all three Gram buffers busy,
+       every macro written and read)
+     - closed: 3 subbands waiting, 2,384 cycles a subband, all 15 macros
+       written and read, all three Gram buffers busy in 46,748 cycles of the
+       workload; the earlier rotation fails both checks
+   * - F2
+     - The input link's second buffer entry and the GRAM_RECEIVED state are
+       never reached by any input (P2, P3).
+     - medium
+     - The link buffer is one entry. An H^H beat leaves it in the cycle after
+       it enters, and ``in_ready`` is 0 for a cycle after a start or a G
+       beat, so a second entry could never fill. The overflow assertion
+       stays. GRAM_RECEIVED is now where a received subband waits while the
+       one before it is factored.
+     - ``make rotation`` (cycles in GRAM_RECEIVED); the link buffer's
+       overflow assertion in every bench run
+     - closed: the entry is gone, and a Gram buffer waits in GRAM_RECEIVED
+       in 39,724 cycles of the workload
+   * - F3
+     - CI did not prove the routed netlist equal to the RTL. One job with
+       free registers ran out of its 30 minute budget on the routed netlist,
+       so the check stood as a listed miss.
+     - high
+     - The RTL holds no x (the lane store's read past its end returns zero),
+       and synthesis keeps register names and polarity. The routed netlist is
+       proved against the synthesized one with registers paired one to one,
+       and the synthesized netlist against the RTL with registers free.
+     - ``make equiv`` in CI
+     - closed: routed to synthesized in 5 s, synthesized to RTL in 508 s on
+       four cores, on the database of run 8
+   * - F4
+     - The integration notes gave the block as about 166 by 133 um, said that
+       the Makefile built the hand-off views, and said that power and IR read
+       a macro view without internal power, none of which any run supported.
+       Rows R3 and R6 still called routed timing open.
+     - medium
+     - The integration notes give the routed block's figures and name their
+       run, ``make handoff`` builds the views, R3 and R6 are closed on run 8,
+       and R10 states what sign-off's power counts.
+     - the documents against run 8 and ``make handoff``
+     - closed
+   * - F5
+     - Four mutants survived: the skid entry's pop, a lane clock-gate enable
+       stuck at 1, the enable of ``issue_partner``, and a reset term of the
+       unused Gram buffer's state.
+     - medium
+     - The skid entry is gone (F2) and the third Gram buffer is used (F1).
+       ``make rotation`` checks each lane's gated clock against the lane's
+       work, computed from its inputs and not from its enable, which the
+       bench cannot reach. The ``issue_partner`` mutant lets that register
+       load in cycles with no issue as well. Its only reader,
+       ``partner_capture``, takes the copy of the ninth write-back stage
+       only with that stage's valid bit, so no input tells the mutant
+       apart.
+     - ``make rotation`` (fails with the enable tied to 1); the mutants of
+       run 8
+     - closed: the README lists the survivors that are left and why no
+       input can tell them apart
+   * - F6
+     - The README's picture showed only the upper metals, so the floorplan
+       could not be read, and no excerpt of the worst paths was committed.
+     - low
+     - ``make floorplan-picture`` draws the cells by column with the metals
+       left out, and ``make timing-excerpt`` lists the worst setup paths at
+       SS and hold paths at FF of the whole sign-off.
+     - ``doc/images/floorplan.png`` and ``runs/excerpts/timing_run8.rst``
+     - closed

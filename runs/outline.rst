@@ -26,6 +26,12 @@ margin and the 1.25 to 1 aspect, round the core to whole rows (0.27 um) and
 sites (0.054 um), and take the die around it. Rounding leaves the core
 28 um2 under the target, so utilization lands at 62.06%.
 
+The rotation change after freeze (design review F1 and F2) left the outline
+as it was. ``flow/settings.tcl`` fixes the core at 3,570 sites by 568 rows,
+and the floorplan of the new netlist reports 14,019.5 um2 of scan cells, so
+utilization at the floorplan is 61.7%. The floorplan check fails on any other
+die size.
+
 The routed block of run 6 holds 15,465 um2 of cells (taps, port buffers,
 clock tree and repairs included, fill left out), which the placement check of
 sign-off reports as 67.2% of the core with the macros and taps.

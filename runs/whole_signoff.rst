@@ -75,5 +75,36 @@ checks with the record check comparing against run 6's figures, with
 coverage at 99.0% of lines and 98.8% of branches and mutants at 28 of 30
 and 18 of 20 (``runs/excerpts/signoff_run7.txt``).
 
+Run 8, RTL commit 5cabcf8, flow commit 5842ef6
+----------------------------------------------
+
+The rotation change (design review F1 and F2) reopened the RTL, so the whole
+flow reran from synthesis with the outline held at its frozen size. A first
+partial run (layout and timing checks alone) failed electrical: one pin at
+498 ps of slew against 320 ps. The ECO had moved the loads of a Gram
+write-data net to a new buffer but left the net's old route around the Gram
+stack (49 fF) on its weak driver. The ECO now takes the wires off every net
+of a changed cell before routing, and a second round sizes up the buffers
+that drive pins within 10% of the limit. The whole sign-off then passed, run
+with ``--record``, so ``runs/signoff.csv`` holds its figures
+(``runs/excerpts/signoff_run8.txt``, worst paths in
+``runs/excerpts/timing_run8.rst``).
+
+==========================  ================  ================
+figure                      run 7             run 8
+==========================  ================  ================
+setup WNS, func SS          +15.1 ps          +12.9 ps
+hold WNS, func FF           +10.4 ps          +10.1 ps
+port-register skew, SS      14.4 ps           27.7 ps
+IR drop, worst rail         1.35%             1.49%
+power, TT workload          190.5 mW          190.7 mW
+register files' power       120.4 mW          120.3 mW
+subband cycles              2,414             2,384
+coverage, lines, branches   99.0%, 98.8%      99.7%, 99.3%
+mutants, all and control    28/30, 18/20      28/30, 19/20
+cells placed                104,039           105,171
+verdict                     PASS              PASS
+==========================  ================  ================
+
 Not run in these: antenna rules (the kit has none), and the fault and level
 checks, for which the configuration lists nothing.
