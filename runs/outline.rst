@@ -8,18 +8,18 @@ standard cell of the synthesized netlist once the flops are swapped for scan
 flops, before placement adds buffers. The macro area is the 15 register files
 at 8.36 x 33.60 um each.
 
-============================  ==============  ==========================
-quantity                      value           from
-============================  ==============  ==========================
-scan netlist cell area        14,134.0 um2    floorplan log, ``Outline``
-register files                4,213.4 um2     15 x 8.36 x 33.60 um
-core target at 62%            29,592.6 um2    (14,134.0 + 4,213.4) / 0.62
-core                          192.78 x 153.36 3,570 sites, 568 rows
+============================  ==================  ==============================
+quantity                      value               from
+============================  ==================  ==============================
+scan netlist cell area        14,134.0 um2        floorplan log, ``Outline``
+register files                4,213.4 um2         15 x 8.36 x 33.60 um
+core target at 62%            29,592.6 um2        (14,134.0 + 4,213.4) / 0.62
+core                          192.78 x 153.36 um  3,570 sites, 568 rows
 core area                     29,564.7 um2
-utilization                   62.06%          18,347.4 / 29,564.7
-margin, each side             2.16 um         8 rows, on the M4 and M5 grid
-die                           197.10 x 157.68 aspect 1.2500
-============================  ==============  ==========================
+utilization                   62.06%              18,347.4 / 29,564.7
+margin, each side             2.16 um             8 rows, on the M4 and M5 grid
+die                           197.10 x 157.68 um  aspect 1.2500
+============================  ==================  ==============================
 
 We solve the die height for a core of the target area with the 2.16 um
 margin and the 1.25 to 1 aspect, round the core to whole rows (0.27 um) and
@@ -28,8 +28,8 @@ sites (0.054 um), and take the die around it. Rounding leaves the core
 
 The rotation change after freeze (design review F1 and F2) left the outline
 as it was. ``flow/settings.tcl`` fixes the core at 3,570 sites by 568 rows,
-and the floorplan of the new netlist reports 14,019.5 um2 of scan cells, so
-utilization at the floorplan is 61.7%. The floorplan check fails on any other
+and the floorplan of the new netlist reports 14,010.8 um2 of scan cells, so
+utilization at the floorplan is 61.6%. The floorplan check fails on any other
 die size.
 
 The routed block of run 6 holds 15,465 um2 of cells (taps, port buffers,
