@@ -133,12 +133,13 @@ passed in full.
        macros were counted twice, against the 1.2 mW per macro that the IR
        target assumes.
      - medium
-     - The power and IR runs read a build-time copy of the macro view without
-       its internal power groups and with its timing unchanged, and charge
-       1.2 mW per macro. The integration notes state this.
+     - No run-time copy of the view was built. Sign-off's power counts the
+       kit's view plus 1.2 mW a macro, so IR is judged on more current than
+       the requirements assume, and the integration notes give the SoC the
+       block's power with 1.2 mW a macro.
      - sign-off power and IR checks
-     - open: the copy was not built, so sign-off's power in run 6 counts the
-       macros twice (120.4 mW for 15 macros). IR passes with it, at 1.35%.
+     - closed by statement: run 8 charges 120.3 mW of 190.7 mW to the
+       register files, and IR passes at 1.49% with it
    * - N1
      - Charging the whole clock insertion delay against the output budgets
        left too little time on ``bus_out_*``.

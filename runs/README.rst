@@ -5,7 +5,7 @@ One row for each run that decided something. Timing is at the slow corner
 (SS) in ``func`` with 5% derates and the setup uncertainty. Placement times
 with ideal clocks and estimated wires. Area is the standard-cell area of the
 scan netlist without the 15 register files (4,213 um2). Hold is at the fast
-corner (FF). Runs 5 to 8 give sign-off's own figures, with its extraction;
+corner (FF). Runs 5 to 9 give sign-off's own figures, with its extraction;
 the global-route overflow of run 5 was not kept (n/k).
 
 =====  ==========================  ============  ========  ==========  ========  ========  =====  ===========  ==========
@@ -19,6 +19,7 @@ run    record                      stage         WNS ps    TNS ps      hold ps  
 6      `whole sign-off`_           sign-off      +15.1     0           10.4      3         0      15,465       9effa8f
 7      `whole sign-off`_           sign-off      +15.1     0           10.4      3         0      15,465       9effa8f
 8      `whole sign-off`_           sign-off      +12.9     0           10.1      3         0      15,493       5cabcf8
+9      `whole sign-off`_           sign-off      +12.9     0           10.1      3         0      15,493       5cabcf8
 =====  ==========================  ============  ========  ==========  ========  ========  =====  ===========  ==========
 
 .. _first placement: first_placement.rst
@@ -26,3 +27,18 @@ run    record                      stage         WNS ps    TNS ps      hold ps  
 .. _reset and APB fixes: reset_and_apb.rst
 .. _routed block: routed_block.rst
 .. _whole sign-off: whole_signoff.rst
+
+CI on a clean clone
+-------------------
+
+``.ci/run`` on a clean clone with an empty ``HOME`` and a fresh build folder,
+the last run first.
+
+=========  ===========  ============  ==========================  =================================
+commit     wall time    CPUs          equivalence job             result
+=========  ===========  ============  ==========================  =================================
+b6bd174    46 min 18 s  9 to 14       equal, 5 s and 646 s        pass, beside run 9 on CPUs 0 to 8
+120b3c4    61 min       not recorded  out of budget               pass, equivalence a listed miss
+c1c4e48    56 min       not recorded  out of budget               pass, equivalence a listed miss
+8daac2d    46 min       not recorded  out of budget               pass, equivalence a listed miss
+=========  ===========  ============  ==========================  =================================

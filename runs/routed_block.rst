@@ -14,14 +14,14 @@ slices 2 and 3, while the mirrored ones were clean. Moving the R0 macros by
 0 nm, 8 nm, 16 nm and 32 nm left 514, 1,872, 41 and 0 violations: at +32 nm
 their pins sit on the M5 tracks as the mirrored macros' do.
 
-===========  ==================  ================  ========================
-stage        setup WNS, SS       hold WNS, FF      other
-===========  ==================  ================  ========================
-cts          +2.2 ps             +10.0 ps          port registers within 30 ps
-global route -2.8 ps             +10.8 ps          overflow 3 tracks
-route        +17.2 ps extracted  +2.6 ps           0 router violations
-eco, final   +17.2 ps            +10.3 ps          58 hold buffers
-===========  ==================  ================  ========================
+============  ==================  ================  ===========================
+stage         setup WNS, SS       hold WNS, FF      other
+============  ==================  ================  ===========================
+cts           +2.2 ps             +10.0 ps          port registers within 30 ps
+global route  -2.8 ps             +10.8 ps          overflow 3 tracks
+route         +17.2 ps extracted  +2.6 ps           0 router violations
+eco, final    +17.2 ps            +10.3 ps          58 hold buffers
+============  ==================  ================  ===========================
 
 .. code-block:: text
 

@@ -106,5 +106,17 @@ cells placed                104,039           105,171
 verdict                     PASS              PASS
 ==========================  ================  ================
 
+Run 9, clean clone of commit b6bd174
+------------------------------------
+
+``make signoff`` ran on a fresh clone of commit ``b6bd174`` with the build
+link pointing at an empty folder, pinned to CPUs 0 to 8 while CI ran on the
+others. It rebuilt the block from synthesis, ran the whole sign-off and then
+the Vt-mix, clock-report, four-state and scan-shift checks, in 48 min 14 s.
+Sign-off gave SIGNOFF PASS with 29 checks, the record check among them, and
+every own check passed (``runs/excerpts/signoff_run9.txt``). The flow is
+deterministic at its fixed thread counts: every figure of the report equals
+run 8's but the bench's simulation time.
+
 Not run in these: antenna rules (the kit has none), and the fault and level
 checks, for which the configuration lists nothing.
