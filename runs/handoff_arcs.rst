@@ -8,7 +8,9 @@ of the block's ports can stray from the routed netlist.
 
 These figures come from ``make handoff`` on the routed block of whole
 sign-off run 8 (RTL commit 5cabcf8, flow commit 5842ef6), in
-``build/mmse/handoff/arcs.rst``.
+``build/mmse/handoff/arcs.rst``. ``make handoff`` on the clean clone of run 9
+(commit b6bd174) gave the same table, and its read-back report is
+``runs/excerpts/handoff_run9.txt``.
 
 How the arcs were timed
 -----------------------
