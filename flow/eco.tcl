@@ -33,9 +33,9 @@ puts [format "ECO start: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
 # A repair takes the wires off the nets that it cuts, but a net that keeps
 # its driver and hands its loads to a new buffer keeps its old wires out to
 # the loads that it lost. One Gram write-data net so kept its route around
-# the Gram stack, 49 fF of wire, and had 498 ps of slew at its only load. Every signal
-# net of a new, resized or moved cell therefore loses its wires and is routed
-# afresh.
+# the Gram stack, 49 fF of wire, and had 498 ps of slew at its only load.
+# Every signal net of a new, resized or moved cell therefore loses its wires
+# and is routed afresh.
 proc cell_states {} {
     set states [dict create]
     foreach inst [[ord::get_db_block] getInsts] {

@@ -1,9 +1,9 @@
 // Input link and buffer writer. Beats enter a one-entry link buffer behind a registered
 // in_ready, and the writer takes them from it: a G beat becomes two Gram words on
 // consecutive cycles and an H^H beat one write of two set macros. An H^H beat leaves the
-// buffer in the cycle after it enters, so the link takes one a cycle; after a start beat or
-// a G beat in_ready is 0 for a cycle, so the buffer never has to hold a second beat. The writer tracks the
-// subband framing, so a misplaced in_first cuts the subband and a missing one drops beats.
+// buffer in the cycle after it enters, and in_ready is 0 for a cycle after a start or G
+// beat, so the buffer never has to hold a second beat. The writer tracks the subband
+// framing, so a misplaced in_first cuts the subband and a missing one drops beats.
 module in_link (
   input  logic         clk,
   input  logic         rst_n,
