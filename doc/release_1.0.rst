@@ -5,9 +5,11 @@ Release 1.0 is the ASAP7 hard macro ``mmse`` as signed off by whole sign-off
 run 9: ``make signoff`` on a clean clone of commit ``b6bd174`` with an empty
 build folder, which gave SIGNOFF PASS in both modes at SS, TT and FF, with
 the project's Vt-mix, clock-report, four-state and scan-shift checks passing.
-The tag ``v1.0`` is on the commit that adds this note. The design, constraint
-and flow files under the tag are those of ``b6bd174``, and the commits in
-between change only documents and run records.
+Release 1.0 is named by two commits of the branch ``main``: ``b6bd174`` for
+the design, constraint and flow files, and ``68f31f3`` for the documents that
+describe it (this note in its first form, the README and the run records).
+The commits in between change only documents and run records. The
+repository holds no tag.
 
 The block runs at 1228.8 MHz and sends one subband of weights every 2,384
 cycles. It is 197.10 x 157.68 um with 15 register files, and it closes with

@@ -5,7 +5,7 @@ One row for each run that decided something. Timing is at the slow corner
 (SS) in ``func`` with 5% derates and the setup uncertainty. Placement times
 with ideal clocks and estimated wires. Area is the standard-cell area of the
 scan netlist without the 15 register files (4,213 um2). Hold is at the fast
-corner (FF). Runs 5 to 9 give sign-off's own figures, with its extraction;
+corner (FF). Runs 5 to 10 give sign-off's own figures, with its extraction;
 the global-route overflow of run 5 was not kept (n/k).
 
 =====  ==========================  ============  ========  ==========  ========  ========  =====  ===========  ==========
@@ -20,6 +20,7 @@ run    record                      stage         WNS ps    TNS ps      hold ps  
 7      `whole sign-off`_           sign-off      +15.1     0           10.4      3         0      15,465       9effa8f
 8      `whole sign-off`_           sign-off      +12.9     0           10.1      3         0      15,493       5cabcf8
 9      `whole sign-off`_           sign-off      +12.9     0           10.1      3         0      15,493       5cabcf8
+10     `whole sign-off`_           sign-off      +12.9     0           10.1      3         0      15,493       5cabcf8
 =====  ==========================  ============  ========  ==========  ========  ========  =====  ===========  ==========
 
 .. _first placement: first_placement.rst

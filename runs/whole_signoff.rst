@@ -118,5 +118,19 @@ every own check passed (``runs/excerpts/signoff_run9.txt``). The flow is
 deterministic at its fixed thread counts: every figure of the report equals
 run 8's but the bench's simulation time.
 
-Not run in these: antenna rules (the kit has none), and the fault and level
-checks, for which the configuration lists nothing.
+Run 10, clean checkout of commit ca24155
+----------------------------------------
+
+``make signoff`` ran on a clean checkout of commit ``ca24155``, which changes
+only a bench task and two comments after ``b6bd174``, with an empty build
+link. It took 66 minutes on a machine of this kind and gave SIGNOFF PASS with
+28 checks, and the Vt-mix, clock-report, four-state and scan-shift checks
+passed. Every figure equals run 9's: setup +12.9 ps at SS, hold +10.1 ps at
+FF, power 190.69 mW, 89,442 synthesized cells, 31,079 um2 and 2,384 cycles a
+subband. The lock check had nothing to compare and counted as not applicable,
+because that checkout had no copy of the locked limits beside it, which is
+why the run has one check fewer than run 9. Its report is not kept in this
+build folder, so the figures above are those of its summary.
+
+Not run in runs 5 to 10: antenna rules (the kit has none), and the fault and
+level checks, for which the configuration listed nothing.
