@@ -2,7 +2,8 @@
 """Equivalence of the routed netlist with the RTL: tools/equiv.py NETLIST WORK_DIR.
 
 The synthesized netlist beside NETLIST (synth.v) is proved against the RTL, then NETLIST
-against the synthesized one, register by register.
+against the synthesized one, register by register. EQUIV_DESIGN names the design file
+that lists the RTL (design.json by default).
 """
 
 import json
@@ -199,7 +200,10 @@ def main():
         if not path.is_file():
             fail(f"no netlist at {path}")
 
-    design = json.loads((ROOT / "design.json").read_text())
+    design_file = ROOT / os.environ.get("EQUIV_DESIGN", "design.json")
+    if not design_file.is_file():
+        fail(f"no design file at {design_file}")
+    design = json.loads(design_file.read_text())
     libs = libraries()
     if netlist != synthesized:
         prove_layout(design, libs, synthesized, netlist, work / "layout")
