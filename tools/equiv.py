@@ -3,7 +3,8 @@
 
 The synthesized netlist beside NETLIST (synth.v) is proved against the RTL, then NETLIST
 against the synthesized one, register by register. EQUIV_DESIGN names the design file
-that lists the RTL (design.json by default).
+that lists the RTL (design.json by default). EQUIV_STEPS=layout proves only the routed
+netlist against the synthesized one.
 """
 
 import json
@@ -205,8 +206,14 @@ def main():
         fail(f"no design file at {design_file}")
     design = json.loads(design_file.read_text())
     libs = libraries()
-    if netlist != synthesized:
+    steps = os.environ.get("EQUIV_STEPS", "layout,synthesis").split(",")
+    if not steps or any(step not in ("layout", "synthesis") for step in steps):
+        fail(f"EQUIV_STEPS must list layout and synthesis, not {steps}")
+    if "layout" in steps and netlist != synthesized:
         prove_layout(design, libs, synthesized, netlist, work / "layout")
+    if "synthesis" not in steps:
+        print(f"EQUIV PASS: {netlist.name} equals {synthesized.name}; the synthesized netlist was not proved against the RTL")
+        return
     prove_synthesis(design, libs, synthesized, work / "synthesis")
     print(f"EQUIV PASS: {netlist.name} equals the RTL")
 
