@@ -29,6 +29,11 @@ run    record                      stage         WNS ps    TNS ps      hold ps  
 .. _routed block: routed_block.rst
 .. _whole sign-off: whole_signoff.rst
 
+The hold buffers on the input ports of release 1.0 are traced in
+`port hold repair`_.
+
+.. _port hold repair: port_hold_repair.rst
+
 CI on a clean clone
 -------------------
 
