@@ -203,10 +203,12 @@ address  name           access  reset         content
 0x014    FAULT_COUNT    RO      0x00000000    subbands sent with ``wt_fault`` at 1
 0x018    CLIP_COUNT     RO      0x00000000    subbands sent with ``wt_clip`` at 1
 0x01C    FRAMING_COUNT  RO      0x00000000    framing errors
+0x020    FIRST_FAULT    RO      0x00000000    the first faulty subband since the reset or clear
 =======  =============  ======  ============  ===================================================
 
-An access to any other address (0x020 to 0xFFF) has no effect, reads 0 and
-ends with ``apb_pslverr`` at 1. A write to a read-only register is ignored and
+An access to any other address (0x024 to 0xFFF) has no effect, reads 0 and
+ends with ``apb_pslverr`` at 1. Release 1.0 has no FIRST_FAULT, so there 0x020
+is unmapped as well. A write to a read-only register is ignored and
 ends with ``apb_pslverr`` at 0. Because bits 1:0 of the address are ignored,
 0x001 reads ID.
 
@@ -219,8 +221,8 @@ bit    name      access        reset  function
 0      accept    RW            1      1 lets the input link start a new subband. At 0 no new
                                       subband starts, and one whose beat 0 was taken runs to
                                       the end of its drain.
-1      clear     write 1       0      writing 1 clears the four counters and STATUS bits
-                                      2:0, and the bit reads 0
+1      clear     write 1       0      writing 1 clears the four counters, STATUS bits
+                                      2:0 and FIRST_FAULT, and the bit reads 0
 31:2   reserved  RO            0
 =====  ========  ============  =====  ==========================================================
 
@@ -269,10 +271,51 @@ Events cross to the APB side as a 4-bit payload under a four-phase request
 and acknowledge. A flag and its counter change at most five ``apb_clk``
 cycles after the event when no earlier crossing is in progress. Events that
 occur while a crossing is in progress are merged and sent in the next one,
-so each kind is counted at most once per crossing. A crossing takes under 100
-``clk`` cycles, well inside the 256 cycles between the ends of two subbands,
-so only a burst of framing errors can count fewer errors than occurred. The
-``framing`` flag is set in any case.
+so each kind is counted at most once per crossing. A crossing takes at most
+ten ``apb_clk`` cycles (100 ns, 123 ``clk`` cycles): up to one cycle before
+the first edge, three edges for the request to pass its synchronizer, one
+for the acknowledge, three for the request to fall and one for the
+acknowledge to fall, and twice three ``clk`` cycles for the acknowledge to
+reach the core. That is well inside
+the 256 ``clk`` cycles between the ends of two subbands, so outside an APB
+reset only a burst of framing errors can count fewer errors than occurred.
+The ``framing`` flag is set in any case. A subband that a core reset cuts
+short raises no event. The payload register has no reset and loads only when
+a new request is raised, so a core reset that drops a request in flight
+leaves the payload that the APB side may still be taking unchanged.
+
+FIRST_FAULT
+~~~~~~~~~~~
+
+FIRST_FAULT lets software find the subband that a non-positive pivot zeroed
+without counting ``wt_fault`` beats itself.
+
+=====  =======  ======  =====  =============================================================
+bit    name     access  reset  function
+=====  =======  ======  =====  =============================================================
+31     valid    RO      0      a fault event was counted since the last ``apb_rst_n`` or
+                               ``clear``
+30:0   subband  RO      0      the number of subbands counted before that faulty subband
+                               since the same reset or clear
+=====  =======  ======  =====  =============================================================
+
+The register is written at the ``apb_clk`` edge at which a fault event is
+counted in FAULT_COUNT. A ``clear`` at the same edge acts first, as it does
+for the counters. If ``valid`` is then 0, it becomes 1 and ``subband`` takes
+bits 30:0 of SUBBAND_COUNT as the clear leaves them, that is the value just
+before the edge, or 0 if the edge also clears. A fault event always crosses
+together with the subband sent event of its own subband, so ``subband`` is
+the number of subbands counted before it. Events are counted up to five
+``apb_clk`` cycles after the last weight beat, so a subband that ends just
+before a clearing write can still be counted after it, in SUBBAND_COUNT,
+FAULT_COUNT, STATUS and FIRST_FAULT alike. To number subbands exactly from a
+clear, we clear while the block is idle (``accept`` at 0 and ``busy`` at 0).
+For example,
+if subbands 0 to 4 after a clear are good and subband 5 is faulty, FIRST_FAULT
+reads 0x80000005, and it keeps that value through later faulty subbands until
+``clear`` or ``apb_rst_n``. A core reset alone leaves it, as it leaves the
+counters. A write to it is ignored and ends with ``apb_pslverr`` at 0, and a W1C
+write of STATUS does not touch it.
 
 Where requests meet
 -------------------
@@ -364,5 +407,26 @@ the outcome depends on their order, the table gives it.
        event.
    * - A read of a flag or counter in the cycle in which an event updates it
      - The read returns the value before the update.
+   * - A ``clear`` and a faulty subband's events at one ``apb_clk`` edge
+     - The events win, as for the counters. SUBBAND_COUNT and FAULT_COUNT end
+       at 1, and FIRST_FAULT ends at 0x80000000, since no subband was sent
+       between the clear and the faulty one. A ``clear`` with only a good
+       subband's event leaves FIRST_FAULT at 0.
+   * - The access phase of the write that clears
+     - The write returns no read data (``apb_prdata`` is 0 in the access phase
+       of every write), so FIRST_FAULT cannot be read in it. The clear takes
+       effect at the edge that ends that phase, and the next read, whose
+       access phase comes two cycles later at the earliest, returns the
+       cleared value or a fault captured since.
+   * - A faulty subband's events cross during an APB reset
+     - As for the counters, the event can be lost while the reset is
+       asserted. A request still high when the reset ends is counted once, so
+       FIRST_FAULT can read 0x80000000 straight after the reset, together
+       with SUBBAND_COUNT and FAULT_COUNT at 1.
+   * - SUBBAND_COUNT wraps
+     - ``subband`` holds bits 30:0 of the count, so it numbers subbands modulo
+       2^31. A fault on the subband counted as SUBBAND_COUNT goes from
+       0xFFFFFFFF to 0 gives 0xFFFFFFFF (``subband`` 0x7FFFFFFF), and one on
+       the subband after it gives 0x80000000.
    * - Pass-through bus against either reset or any other traffic
      - They do not interact, and the bus does not wait.

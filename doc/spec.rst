@@ -171,8 +171,9 @@ it, with r = 0, and the drain sends 256 beats of zeros with ``wt_fault`` = 1,
 ``wt_clip`` = 0 and ``wt_exp`` = 0. In any other subband ``wt_clip`` is 1 when
 any write-back of the subband saturated or a scaling shift was clamped, in the
 factor or in the solve. Both flags and the exponent hold for all 256 beats of
-the subband. The APB status keeps sticky copies and counters (see
-:doc:`interface`).
+the subband. The APB status keeps sticky copies and counters, and from
+release 1.1 the FIRST_FAULT register gives the number of the first faulty
+subband since the last APB reset or ``clear`` (see :doc:`interface`).
 
 Memories
 --------
@@ -266,7 +267,8 @@ sequencer          ``sequencer``           rotation, load path, factor and solve
 output link        ``wt_link``             drain of the draining set, zeroes a faulty subband, 4-entry
                                            beat queue whose head drives the east pins
 pass-through bus   ``bus_pipe``            two register stages with no reset, never stalled
-APB slave          ``apb_regs``            identification, control, sticky status, counters, crossings
+APB slave          ``apb_regs``            identification, control, sticky status, counters, crossings,
+                                           first fault (release 1.1)
 wrappers           ``sram_2p_128x64``,     the only modules that name kit cells or macros
                    ``clock_gate``,
                    ``sync_2ff``,
