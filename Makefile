@@ -4,16 +4,28 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := ci
 BUILD := build
 SIGNOFF := signoff run signoff/mmse.toml
+ECO_SIGNOFF := signoff run signoff/mmse_eco1.toml
 
 include flow/flow.mk
 include flow/route.mk
 include flow/handoff.mk
+include flow/eco_first_fault.mk
 
-.PHONY: ci model cases bench function xprop rotation early routed scan equiv vt-mix clock-report signoff \
-	floorplan-picture timing-excerpt
+.PHONY: ci ci-rtl ci-layout model cases bench function xprop rotation early routed scan equiv vt-mix clock-report signoff \
+	floorplan-picture timing-excerpt check-floorplan macro-slack equiv-routed
 
-# What CI runs on every landing
-ci: model function place early xprop rotation routed scan equiv
+# What CI runs on every landing: the model, then the checks on the RTL of
+# both releases on CPUs 8 to 14 beside the layout of 1.0 and its ECO on CPUs
+# 0 to 7, then both equivalence proofs side by side
+ci: model
+	$(MAKE) --no-print-directory -j2 -Orecurse ci-rtl ci-layout
+	$(MAKE) --no-print-directory -j2 -Orecurse equiv eco-equiv
+
+ci-rtl:
+	taskset -c 8-14 $(MAKE) --no-print-directory function eco-function xprop rotation eco-wrap
+
+ci-layout:
+	taskset -c 0-7 $(MAKE) --no-print-directory place early routed scan eco-layout eco-frozen-check eco-scan
 
 # Reference model self-test and the bench vectors it writes
 model:
@@ -53,6 +65,13 @@ routed: finish
 scan: finish
 	tests/scan/run.sh $(MMSE_BUILD)/final.v $(MMSE_BUILD)/reports/scan_chains.rpt
 
+# Floorplan and scan targets of the placed design, as the placement stage
+# checks them
+check-floorplan: place
+	python3 scripts/check_floorplan.py $(MMSE_BUILD)/floorplan.def $(MMSE_BUILD)/place.def > $(REPORTS)/check_floorplan.rpt \
+		|| (grep -v "^ok" $(REPORTS)/check_floorplan.rpt; exit 1)
+	@tail -1 $(REPORTS)/check_floorplan.rpt
+
 vt-mix: finish
 	python3 scripts/vt_mix.py $(MMSE_BUILD)/final.def $(MMSE_BUILD)/reports/vt_mix.rpt
 
@@ -63,27 +82,46 @@ clock-report: finish
 		|| (tail -5 $(LOGS)/clock_report_final.log; exit 1)
 	@grep "^Clock report" $(LOGS)/clock_report_final.log
 
-# Picture of the routed block with its cells coloured by floorplan column,
-# cut to 64 colours for the README (doc/images/floorplan.png)
-floorplan-picture: finish
-	MMSE_PICTURE_DEF=$(MMSE_BUILD)/final.def MMSE_PICTURE=$(REPORTS)/floorplan_full.png \
-		$(call picture_step,flow/floorplan_picture.tcl) > $(LOGS)/floorplan_picture.log 2>&1 \
-		|| (tail -5 $(LOGS)/floorplan_picture.log; exit 1)
-	convert $(REPORTS)/floorplan_full.png -colors 64 PNG8:$(REPORTS)/floorplan.png
-	@grep "^Picture" $(LOGS)/floorplan_picture.log
+# Worst slack into and out of the register files, whose timing view is
+# typical only, at SS (setup) and FF (hold): $(call macro_slack,DEF,SPEF,LOG)
+macro_slack = for corner in SS FF; do \
+	MMSE_CORNER=$$corner MMSE_LAYOUT=$(1) MMSE_SPEF=$(2) $(call open_layout_step,scripts/macro_slack.tcl) > $(3)_$$corner.log 2>&1 \
+		|| { tail -5 $(3)_$$corner.log; exit 1; }; \
+	grep -h "^Register file slack" $(3)_$$corner.log || exit 1; done
+
+macro-slack: finish
+	@$(call macro_slack,$(MMSE_BUILD)/final.def,$(MMSE_BUILD)/final.spef,$(LOGS)/macro_slack)
+
+# Picture of the routed block of release 1.1 with its cells coloured by
+# floorplan column, cut to 64 colours for the README (doc/images/floorplan.png)
+floorplan-picture: eco-layout
+	MMSE_PICTURE_DEF=$(ECO_BUILD)/final.def MMSE_PICTURE=$(ECO_BUILD)/reports/floorplan_full.png \
+		$(call picture_step,flow/floorplan_picture.tcl) > $(ECO_LOGS)/floorplan_picture.log 2>&1 \
+		|| (tail -5 $(ECO_LOGS)/floorplan_picture.log; exit 1)
+	convert $(ECO_BUILD)/reports/floorplan_full.png -colors 64 PNG8:$(ECO_BUILD)/reports/floorplan.png
+	@grep "^Picture" $(ECO_LOGS)/floorplan_picture.log
 
 # Worst setup paths at SS and hold paths at FF of the last whole sign-off
 timing-excerpt:
 	python3 scripts/timing_excerpt.py $(BUILD)/signoff/mmse $(BUILD)/signoff/timing_excerpt.rst
 
-# The whole sign-off from a clean checkout, then the checks that it does not
-# make. Each runs even when one before it fails, and make fails at the end.
+# The whole sign-off from a clean checkout at the release bars: release 1.0,
+# then the FIRST_FAULT ECO on its routed database (release 1.1), each with
+# the checks that signoff does not make. Each check runs even when one before
+# it fails, and make fails at the end.
 signoff: finish
 	@status=0; \
-	$(SIGNOFF) || status=1; \
-	$(MAKE) -k --no-print-directory vt-mix clock-report xprop scan || status=1; \
+	$(SIGNOFF) --release --out $(BUILD)/signoff/mmse || status=1; \
+	$(MAKE) -k --no-print-directory vt-mix clock-report macro-slack xprop scan rotation equiv || status=1; \
+	$(MAKE) --no-print-directory eco-layout || exit 1; \
+	$(ECO_SIGNOFF) --release --out $(BUILD)/signoff/mmse_eco1 || status=1; \
+	$(MAKE) -k --no-print-directory eco-checks || status=1; \
 	exit $$status
 
-# Routed netlist against the RTL, through the synthesized netlist
+# Routed netlist against the RTL, through the synthesized netlist, and the
+# first of the two steps alone
 equiv: finish
 	$(call prove_netlist,$(MMSE_BUILD)/final.v,$(abspath $(BUILD))/equiv)
+
+equiv-routed: finish
+	EQUIV_STEPS=layout $(call prove_netlist,$(MMSE_BUILD)/final.v,$(abspath $(BUILD))/equiv_routed)

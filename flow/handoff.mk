@@ -1,28 +1,29 @@
 # Hand-off views of mmse for the SoC top
 #
-# Included after flow/route.mk. Every view is built afresh from the final
-# layout in $(MMSE_BUILD), read back once by the tool a top would use, and
-# listed in a manifest only when every read-back passes.
+# Included after flow/route.mk. Every view is built afresh from a final
+# layout, read back once by the tool a top would use, and listed in a
+# manifest only when every read-back passes. make handoff builds the views
+# of release 1.1 from the FIRST_FAULT ECO, and make handoff-1.0 those of
+# release 1.0.
 
-HANDOFF_DIR ?= $(MMSE_BUILD)/handoff
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
-HANDOFF_WORK := $(HANDOFF_DIR)/work
-HANDOFF_LOGS := $(HANDOFF_DIR)/logs
+HANDOFF_WORK = $(HANDOFF_DIR)/work
+HANDOFF_LOGS = $(HANDOFF_DIR)/logs
 export HANDOFF_DIR
 
-# One tool run on a script: $(call handoff_run,STEP,LOG,SCRIPT)
-handoff_run = $(call $(1),$(3)) > $(HANDOFF_LOGS)/$(2).log 2>&1 || { tail -20 $(HANDOFF_LOGS)/$(2).log; exit 1; }
+# One tool run on a script of the layout in $(HANDOFF_SOURCE):
+# $(call handoff_run,STEP,LOG,SCRIPT)
+handoff_run = MMSE_BUILD=$(HANDOFF_SOURCE) $(call $(1),$(3)) > $(HANDOFF_LOGS)/$(2).log 2>&1 || { tail -20 $(HANDOFF_LOGS)/$(2).log; exit 1; }
 
-.PHONY: handoff
-handoff: finish
+define handoff_views
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_WORK) $(HANDOFF_LOGS)
 
 	@# Layout, netlist and parasitics as sign-off reads them
-	cp $(MMSE_BUILD)/final.gds $(HANDOFF_DIR)/mmse.gds
-	cp $(MMSE_BUILD)/final.v $(HANDOFF_DIR)/mmse.v
-	cp $(MMSE_BUILD)/final.spef $(HANDOFF_DIR)/mmse.spef
+	cp $(HANDOFF_SOURCE)/final.gds $(HANDOFF_DIR)/mmse.gds
+	cp $(HANDOFF_SOURCE)/final.v $(HANDOFF_DIR)/mmse.v
+	cp $(HANDOFF_SOURCE)/final.spef $(HANDOFF_DIR)/mmse.spef
 
 	@# Abstract
 	$(call handoff_run,layout_step,abstract,flow/handoff/abstract.tcl)
@@ -45,7 +46,7 @@ handoff: finish
 		grep -h "^Stand-alone SDC" $(HANDOFF_LOGS)/sdc_$${mode}_$$corner.log; \
 	done; done
 
-	python3 scripts/vt_mix.py $(MMSE_BUILD)/final.def $(HANDOFF_DIR)/vt_mix.rpt
+	python3 scripts/vt_mix.py $(HANDOFF_SOURCE)/final.def $(HANDOFF_DIR)/vt_mix.rpt
 
 	@# Read-backs
 	$(call handoff_run,open_layout_step,read_abstract,flow/handoff/read_abstract.tcl)
@@ -61,7 +62,19 @@ handoff: finish
 	done
 
 	@# Record and manifest
-	python3 scripts/handoff_readback.py summary $(HANDOFF_DIR) --def $(MMSE_BUILD)/final.def \
+	python3 scripts/handoff_readback.py summary $(HANDOFF_DIR) --def $(HANDOFF_SOURCE)/final.def \
 		--corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) > $(HANDOFF_DIR)/readback.rpt; \
 		status=$$?; cat $(HANDOFF_DIR)/readback.rpt; exit $$status
-	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) --source $(MMSE_BUILD) --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES)
+	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) --source $(HANDOFF_SOURCE) --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES)
+endef
+
+.PHONY: handoff handoff-1.0
+handoff: HANDOFF_SOURCE = $(ECO_BUILD)
+handoff: HANDOFF_DIR = $(ECO_BUILD)/handoff
+handoff: eco-layout
+	$(handoff_views)
+
+handoff-1.0: HANDOFF_SOURCE = $(MMSE_BUILD)
+handoff-1.0: HANDOFF_DIR = $(MMSE_BUILD)/handoff
+handoff-1.0: finish
+	$(handoff_views)
