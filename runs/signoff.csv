@@ -16,3 +16,20 @@ mmse,setup_slack_ns,0.012949
 mmse,synth_cells,89442
 mmse,timed_endpoints,68812
 mmse,wire_length_um,984261
+mmse_eco1,bench_steady_from_ns,8416.35
+mmse_eco1,bench_steady_to_ns,47063.4
+mmse_eco1,bench_subband_cycles,2384
+mmse_eco1,bench_waiting_subbands_max,3
+mmse_eco1,cell_area_um2,15518.3
+mmse_eco1,core_area_um2,29564.7
+mmse_eco1,die_area_um2,31078.7
+mmse_eco1,excepted_endpoints,684
+mmse_eco1,exceptions,18
+mmse_eco1,hold_slack_ns,0.010116
+mmse_eco1,max_delays_ns,10.8138
+mmse_eco1,period_ns,0.8138
+mmse_eco1,power_mw,188.634
+mmse_eco1,setup_slack_ns,0.013679
+mmse_eco1,synth_cells,89315
+mmse_eco1,timed_endpoints,68940
+mmse_eco1,wire_length_um,987053
