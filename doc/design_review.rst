@@ -269,3 +269,126 @@ passed in full.
        SS and hold paths at FF of the whole sign-off.
      - ``doc/images/floorplan.png`` and ``runs/excerpts/timing_run8.rst``
      - closed
+
+Release 1.1: FIRST_FAULT
+------------------------
+
+The FIRST_FAULT register and the ECO that builds it were reviewed in the same
+way, from the requirements, the interface and the ECO's plan alone, before
+the bench was finished. Rows E1 to E10 are its findings. The ECO's own run
+record is *Runs*, section FIRST_FAULT ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 29 20 8
+
+   * - row
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run that covers it
+     - status
+   * - E1
+     - A core reset in the cycles after a faulty subband's request is raised
+       resets the payload while the APB side still samples it, so
+       SUBBAND_COUNT or FIRST_FAULT could take a mix of old and new bits.
+     - high
+     - None needed in the design: the payload register has no reset and
+       loads only when a new request is raised, which the 1.0 RTL already
+       does. The interface now says so. The bench cannot see the payload, and
+       a zero-delay simulation would not show a sampling error anyway.
+     - ``+test=core_reset`` seeds 1 and 2 and ``+test=both_resets`` assert
+       ``rst_n`` in mid-traffic, and the 1.1 bench reads FIRST_FAULT during
+       and in the first cycle after a core reset
+     - closed by statement
+   * - E2
+     - A ``clear`` and a faulty subband's events at one edge: the FIRST_FAULT
+       section said the register is written only while ``valid`` is 0, from
+       SUBBAND_COUNT before the edge, which gives 0x80000007 or 0x00000000
+       where the table of meeting requests gives 0x80000000.
+     - medium
+     - The section now states that the clear acts first, as for the
+       counters, so the capture sees ``valid`` and SUBBAND_COUNT as the clear
+       leaves them.
+     - ``+test=apb`` of the 1.1 bench writes the clear at 20 times swept
+       around a faulty subband's last beat and checks every register for
+       the same side of it, and ``make eco-wrap`` puts the clear exactly on
+       the counting edge (0x80000000 with SUBBAND_COUNT at 1)
+     - closed, run 12
+   * - E3
+     - An APB reset much longer than its minimum lets two subband ends merge
+       into one crossing, so after the reset SUBBAND_COUNT and FIRST_FAULT
+       count fewer subbands than were sent.
+     - medium
+     - FIRST_FAULT now numbers the subbands counted, not those sent, which is
+       what it can know. The interface already says that events during an
+       APB reset can be lost.
+     - ``+test=apb_reset`` of the 1.1 bench asserts ``apb_rst_n`` at five
+       times around a faulty subband's end and checks FIRST_FAULT against the
+       counters after it. A reset long enough to merge two subband ends is
+       not tested.
+     - closed by statement, run 12
+   * - E4
+     - A faulty subband that ends up to five ``apb_clk`` cycles before a
+       clearing write can be counted after it, so "since the clear" is
+       measured at the count, not at the last beat.
+     - medium
+     - The interface says so, and that software clears while the block is
+       idle to number subbands exactly from the clear.
+     - ``+test=apb`` of the 1.1 bench, as for E2
+     - closed, run 12
+   * - E5
+     - Chain 7 grows from 137 to 169 registers, so a 1.0 scan pattern no
+       longer fits, and neither the frozen comparison nor equivalence (scan
+       held off) looks at the chains.
+     - medium
+     - The integration notes give chain 7's new length and order (the 137
+       registers of 1.0, then the 32 new ones). The 32 scan flops invert an
+       even number of times, so the chain's inversion is kept.
+     - ``make eco-scan``: the scan shift through all 8 chains of the ECO
+       netlist, traced against the ECO's chain report
+     - closed
+   * - E6
+     - The new flops join the nearest ``apb_clk`` leaf without a hold
+       repair, so a short path (the last chain-7 register to the first new
+       SI, or a counter bit to its FIRST_FAULT bit) could miss hold at FF,
+       and the stage would stop.
+     - medium
+     - The ECO stage stops on any negative slack, and sign-off then judges
+       hold in both modes at FF on its own extraction.
+     - the ECO stage's own timing (hold +10.5 ps at FF) and sign-off of
+       release 1.1 (hold +10.1 ps at FF in both modes)
+     - closed, run 12
+   * - E7
+     - The interface said that a crossing takes under 100 ``clk`` cycles,
+       while its own figures give up to about 120.
+     - low
+     - The interface now derives the bound: at most ten ``apb_clk`` cycles,
+       123 ``clk`` cycles, still well inside the 256 between two subband
+       ends.
+     - statement
+     - closed
+   * - E8
+     - The interface did not say whether a subband that a core reset cuts
+       short counts as sent.
+     - low
+     - It raises no event, so SUBBAND_COUNT and FIRST_FAULT count only
+       complete subbands. The interface says so.
+     - statement in the interface
+     - closed by statement
+   * - E9
+     - The specification said "since the last reset or clear", while a core
+       reset leaves FIRST_FAULT as it is.
+     - low
+     - It now says "since the last APB reset or clear".
+     - statement
+     - closed
+   * - E10
+     - Software cannot tell release 1.0 from 1.1 except by ``apb_pslverr``
+       on 0x020, since ID and CONFIG are the same.
+     - low
+     - No change: the register set of 1.1 is FIRST_FAULT alone, and a new
+       CONFIG field would change a value that 1.0 software reads. The
+       integration notes tell software to probe 0x020 for ``apb_pslverr``.
+     - statement in the integration notes
+     - open, by decision

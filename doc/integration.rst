@@ -2,19 +2,36 @@ Markermeer-MMSE integration notes
 =================================
 
 ``mmse`` is a hard macro of 197.10 by 157.68 um (31,079 um2) with its outline
-fixed at RTL freeze. It holds 105,171 placed cells and 15 register files. The
-SoC carries four instances, one per 100 MHz carrier. The ports, registers and
-their behaviour are specified in *Markermeer-MMSE interface*.
+fixed at RTL freeze. Release 1.1 holds 105,376 placed cells and 15 register
+files. The SoC carries four instances, one per 100 MHz carrier. The ports,
+registers and their behaviour are specified in *Markermeer-MMSE interface*.
 
-Every figure below comes from whole sign-off run 9 of ``runs/`` (``make
-signoff`` on a clean clone) or from ``make handoff`` on the same routed
-database, unless the text names another run.
+Every figure below is of release 1.1 and comes from whole sign-off run 13 of
+``runs/`` (``make signoff`` on a clean clone) or from ``make handoff`` on the
+same routed database, unless the text names another run. Figures marked
+(est.) rest on the register files' typical-only timing view, or on their
+power, which is only what their view and the limits state.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the read-only register FIRST_FAULT at 0x020, which gives
+the number of the first faulty subband since the last APB reset or
+``clear``. It is an ECO on the routed database of release 1.0, and nothing
+else changes at the boundary: ports, pins and their order, the outline,
+every 1.0 cell's place and the clock tree but its 32 new sinks are those of
+1.0, which sign-off compares with the 1.0 database. Scan chain 7 is longer
+(see Test). Software that must run on both releases can read 0x020 once
+after reset: release 1.0 answers with ``apb_pslverr`` at 1, release 1.1
+without it. The views of release 1.0 stay buildable with ``make
+handoff-1.0``.
 
 Views
 -----
 
-``make handoff`` builds the views from the routed database into
-``build/mmse/handoff``, reads each one back and writes ``manifest.json`` with
+``make handoff`` builds the views from the routed database of release 1.1
+into ``build/mmse_eco1/handoff`` (``make handoff-1.0``: release 1.0 into
+``build/mmse/handoff``), reads each one back and writes ``manifest.json`` with
 the size, SHA-256 and source commit of every file. Nothing generated is
 committed.
 
@@ -38,7 +55,7 @@ view                            how it is made
 ``vt_mix.rpt``                  threshold flavours of the routed cells
 ==============================  ==============================================================
 
-The read-backs are listed in ``build/mmse/handoff/readback.rpt``. The LEF is
+The read-backs are listed in ``readback.rpt`` beside the views. The LEF is
 read by the layout tool and checked for its pins, layers and size, the GDS by
 KLayout (top cell and bounding box), each Liberty model and each stand-alone
 SDC by the timing tool, and the netlist is linked against the kit's libraries.
@@ -48,8 +65,8 @@ of ``make equiv``.
 A few port arcs of each func model were compared with the flat block at the
 same corner (``runs/handoff_arcs.rst``). Every model figure lies on the safe
 side of the flat one. The largest gap is the hold of ``apb_psel``, where the
-model asks for 2.8 to 6.2 ps more than the block needs. The shift models were
-not compared.
+model asks for 2.8 to 6.1 ps more than the block needs in release 1.1 (2.8 to
+6.2 ps in 1.0). The shift models were not compared.
 
 The stand-alone SDC counts the port budgets from the mean register arrival
 of its corner, written as a number, so there is one file per mode and
@@ -88,16 +105,18 @@ register files hang on the register tree.
 ======  ====================================  ===========================
 corner  ``clk``, mean arrival at registers    ``apb_clk``, mean arrival
 ======  ====================================  ===========================
-SS      274.5 ps                              71.1 ps
-TT      202.6 ps                              51.9 ps
-FF      162.7 ps                              40.9 ps
+SS      274.5 ps                              73.9 ps
+TT      202.6 ps                              53.8 ps
+FF      162.7 ps                              42.4 ps
 ======  ====================================  ===========================
 
 The port budgets count from that mean arrival, so the SoC balances its tree
 to the block's registers and not to the ``clk`` pin. The Liberty models carry
 the insertion delay in their arcs. The registers on port paths lie within
-27.7 ps of the mean at SS, against the 40.7 ps (5% of the period) that the
-limits allow.
+28.0 ps of the mean at SS, against the 40.7 ps (5% of the period) that the
+limits allow. The ``apb_clk`` arrivals are 2 to 3 ps later than in release 1.0
+(71.1, 51.9 and 40.9 ps), because the ECO hung 32 flops on five of its
+leaves.
 
 ============  =========  =========  ===============================
 interface     in, max    out, max   counted from
@@ -109,14 +128,21 @@ APB           4 ns       4 ns       mean ``apb_clk`` arrival
 ============  =========  =========  ===============================
 
 The minimum input and output delays are 0 on every interface. Setup slack is
-+12.9 ps at SS and hold slack +10.1 ps at FF with these budgets.
++13.7 ps at SS and hold slack +10.1 ps at FF with these budgets (+12.9 and
++10.1 ps in release 1.0). Paths into and out of the register files rest on
+their typical-only view, doubled in margin by the constraints, so their
+slack is an estimate. On the flow's extraction of release 1.1 (``make
+eco-macro-slack``) the worst of them has +78.5 ps of setup at SS into a
+register file and +43.3 ps out of one, and +15.5 ps of hold at FF into one
+and +179.6 ps out of one, against +10.6 ps and +10.5 ps for the whole block
+in the same session.
 
 Power
 -----
 
-Sign-off gives 190.7 mW at TT for the workload run of the testbench (47.7 us
-at the full clock rate). Of this, 120.3 mW is
-charged to the 15 register files and 70.4 mW to the logic, of which 11.2 mW
+Sign-off gives 190.7 mW (est.) at TT for the workload run of the testbench
+(47.7 us at the full clock rate). Of this, 120.3 mW is
+charged to the 15 register files and 70.3 mW to the logic, of which 11.2 mW
 is the clock tree and 2.0 mW leakage.
 
 The register-file figure counts each macro twice. The kit's view charges
@@ -128,7 +154,7 @@ take 1.2 mW a macro, or about 88 mW for the block at TT.
 
 The block's supply pins are its M7 straps (``VDD`` and ``VSS``). Sign-off
 feeds each rail over the whole of these straps and reads a static drop of
-1.49% on the worst rail at the power above, against the limit of 3%. This
+1.49% (est.) on the worst rail at the power above, against the limit of 3%. This
 drop covers only the block, from its M7 straps down to the cells. The drop in
 the SoC's grid down to the M7 straps comes on top and must be budgeted at the
 top, with straps on M8 dense enough to feed every M7 strap of the block.
@@ -188,7 +214,7 @@ edges in a corridor near the east edge.
 Test
 ----
 
-The block has full scan with eight chains of 16,285 registers in all.
+The block has full scan with eight chains of 16,317 registers in all.
 
 =====  ===========  =========  ===========
 chain  clock        registers  wire length
@@ -200,7 +226,7 @@ chain  clock        registers  wire length
 4      ``clk``      2,307      3,591 um
 5      ``clk``      2,307      3,013 um
 6      ``clk``      2,306      3,734 um
-7      ``apb_clk``  137        201 um
+7      ``apb_clk``  169        253 um
 =====  ===========  =========  ===========
 
 The tester drives ``scan_en``, ``scan_mode``, ``scan_in[7:0]``, ``clk`` and
@@ -208,14 +234,18 @@ The tester drives ``scan_en``, ``scan_mode``, ``scan_in[7:0]``, ``clk`` and
 10 ns with ``scan_en`` and ``scan_mode`` at 1, and every other port is timed
 with 4 ns outside the block. ``scan_mode`` holds both synchronized resets
 inactive. In functional operation the SoC holds ``scan_en`` and
-``scan_mode`` at 0. ``make scan`` shifts a pattern through every chain of
-the routed netlist.
+``scan_mode`` at 0. ``make eco-scan`` shifts a pattern through every chain of
+the routed netlist of release 1.1 (``make scan``: release 1.0). Chain 7 holds
+the 137 registers of release 1.0 in their order and then the 32 FIRST_FAULT
+registers. Each scan flop inverts, and 32 is even, so the chain's inversion
+from ``scan_in[7]`` to ``scan_out[7]`` is that of release 1.0.
 
 Threshold flavours
 ------------------
 
-The routed block holds 72,562 RVT cells (69.0%) and 32,609 LVT cells (31.0%)
-and no SLVT, against the limits of at most 32% SLVT and at least 35% RVT.
+The routed block of release 1.1 holds 72,766 RVT cells (69.1%) and 32,610 LVT
+cells (30.9%) and no SLVT, against the limits of at most 32% SLVT and at least
+35% RVT.
 Taps, fill and macros are left out of the count.
 
 Open items
@@ -223,7 +253,12 @@ Open items
 
 * Sign-off's power counts the register files twice, as described under
   Power.
-* The hold model of ``apb_psel`` is up to 6.2 ps pessimistic, and the cause
+* The hold model of ``apb_psel`` is up to 6.1 ps pessimistic, and the cause
   is not traced.
+* The input link and bus-in port paths carry hold buffers that sign-off does
+  not need, set by the flow's global route stage (*Runs*, port hold repair).
+  The interface budgets are met, with +13.7 ps of setup at SS, but these
+  paths have less setup margin than they could. The fix belongs to the next
+  full layout.
 * The LEF abstract carries no antenna data. ASAP7 has no antenna rules, so
   none were checked.

@@ -5,7 +5,7 @@ One row for each run that decided something. Timing is at the slow corner
 (SS) in ``func`` with 5% derates and the setup uncertainty. Placement times
 with ideal clocks and estimated wires. Area is the standard-cell area of the
 scan netlist without the 15 register files (4,213 um2). Hold is at the fast
-corner (FF). Runs 5 to 10 give sign-off's own figures, with its extraction;
+corner (FF). Runs 5 to 12 give sign-off's own figures, with its extraction;
 the global-route overflow of run 5 was not kept (n/k).
 
 =====  ==========================  ============  ========  ==========  ========  ========  =====  ===========  ==========
@@ -21,6 +21,8 @@ run    record                      stage         WNS ps    TNS ps      hold ps  
 8      `whole sign-off`_           sign-off      +12.9     0           10.1      3         0      15,493       5cabcf8
 9      `whole sign-off`_           sign-off      +12.9     0           10.1      3         0      15,493       5cabcf8
 10     `whole sign-off`_           sign-off      +12.9     0           10.1      3         0      15,493       5cabcf8
+11     `whole sign-off`_           DRC only      n/a       n/a         n/a       n/a       0      15,493       5cabcf8
+12     `FIRST_FAULT ECO`_          sign-off      +13.7     0           10.1      n/a       0      15,518       3bdad42
 =====  ==========================  ============  ========  ==========  ========  ========  =====  ===========  ==========
 
 .. _first placement: first_placement.rst
@@ -28,6 +30,7 @@ run    record                      stage         WNS ps    TNS ps      hold ps  
 .. _reset and APB fixes: reset_and_apb.rst
 .. _routed block: routed_block.rst
 .. _whole sign-off: whole_signoff.rst
+.. _FIRST_FAULT ECO: first_fault_eco.rst
 
 The hold buffers on the input ports of release 1.0 are traced in
 `port hold repair`_.

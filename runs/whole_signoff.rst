@@ -132,5 +132,27 @@ because that checkout had no copy of the locked limits beside it, which is
 why the run has one check fewer than run 9. Its report is not kept in this
 build folder, so the figures above are those of its summary.
 
+Run 11, DRC on further windows of release 1.0
+---------------------------------------------
+
+Sign-off's DRC deck runs on 64 of the die's 320 windows of 10 um in each run,
+so the 0 of runs 5 to 10 covers a fifth of the die. On the release 1.0
+database (rebuilt by the flow from commit ``ca24155``, with a netlist equal to
+run 9's), the drc check ran again alone with two further draws, each with its
+own out folder and 3 CPUs:
+
+======  =======================  ==========  ==========  ==============
+seed    command                  violations  stock       time
+                                             markers
+======  =======================  ==========  ==========  ==============
+1       ``--only drc --seed 1``  0           49,394      29 min
+2       ``--only drc --seed 2``  0           49,215      39 min
+======  =======================  ==========  ==========  ==============
+
+The stock markers lie in the 12 rules that stock blocks break too, which the
+check does not judge. Judged by the bounding boxes of their layer 1 shapes,
+the two draws hold about 116 distinct windows, some of which may also be
+among those of run 9. The rest of the die stays unchecked by the deck.
+
 Not run in runs 5 to 10: antenna rules (the kit has none), and the fault and
 level checks, for which the configuration listed nothing.
