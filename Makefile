@@ -11,7 +11,7 @@ include flow/route.mk
 include flow/handoff.mk
 include flow/eco_first_fault.mk
 
-.PHONY: ci ci-rtl ci-layout model cases bench function xprop rotation early routed scan equiv vt-mix clock-report signoff \
+.PHONY: ci ci-rtl ci-layout signoff-1.0 signoff-1.1 model cases bench function xprop rotation early routed scan equiv vt-mix clock-report signoff \
 	floorplan-picture timing-excerpt check-floorplan macro-slack equiv-routed
 
 # What CI runs on every landing: the model, then the checks on the RTL of
@@ -109,11 +109,21 @@ timing-excerpt:
 # then the FIRST_FAULT ECO on its routed database (release 1.1), each with
 # the checks that signoff does not make. Each check runs even when one before
 # it fails, and make fails at the end.
-signoff: finish
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-1.0 || status=1; \
+	$(MAKE) --no-print-directory signoff-1.1 || status=1; \
+	exit $$status
+
+signoff-1.0: finish
 	@status=0; \
 	$(SIGNOFF) --release --out $(BUILD)/signoff/mmse || status=1; \
 	$(MAKE) -k --no-print-directory vt-mix clock-report macro-slack xprop scan rotation equiv || status=1; \
-	$(MAKE) --no-print-directory eco-layout || exit 1; \
+	exit $$status
+
+# The ECO's sign-off reads the patched bench as well as its layout.
+signoff-1.1: eco-layout eco-bench
+	@status=0; \
 	$(ECO_SIGNOFF) --release --out $(BUILD)/signoff/mmse_eco1 || status=1; \
 	$(MAKE) -k --no-print-directory eco-checks || status=1; \
 	exit $$status
