@@ -420,9 +420,11 @@ the outcome depends on their order, the table gives it.
        cleared value or a fault captured since.
    * - A faulty subband's events cross during an APB reset
      - As for the counters, the event can be lost while the reset is
-       asserted. A request still high when the reset ends is counted once, so
-       FIRST_FAULT can read 0x80000000 straight after the reset, together
-       with SUBBAND_COUNT and FAULT_COUNT at 1.
+       asserted. A request still high when the reset ends passes the
+       synchronizer again and is counted once, a few ``apb_clk`` cycles after
+       the first access that the reset allows. Reads before that return 0,
+       and reads after it return 0x80000000, together with SUBBAND_COUNT and
+       FAULT_COUNT at 1.
    * - SUBBAND_COUNT wraps
      - ``subband`` holds bits 30:0 of the count, so it numbers subbands modulo
        2^31. A fault on the subband counted as SUBBAND_COUNT goes from

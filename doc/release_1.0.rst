@@ -14,8 +14,16 @@ repository holds no tag.
 The block runs at 1228.8 MHz and sends one subband of weights every 2,384
 cycles. It is 197.10 x 157.68 um with 15 register files, and it closes with
 +12.9 ps of setup slack at SS and +10.1 ps of hold slack at FF on the
-extracted layout. The routed netlist is proved equal to the RTL by the
-project's equivalence job.
+extracted layout. Paths through the register files rest on their
+typical-only timing view, so their slack is an estimate: the worst of them
+has +78.5 ps of setup at SS and +15.5 ps of hold at FF on the flow's
+extraction (``make macro-slack``). Power (190.7 mW) and IR drop (1.49%) are
+estimates too, since the register files' power is only what their view and
+the limits state. Sign-off's DRC deck ran on 64 of the die's 320 windows of
+10 um, so its 0 covers those windows; run 11 drew two more sets of 64 on the
+same database with no violation. In run 13, ``make signoff`` on a clean
+clone gave SIGNOFF PASS for release 1.0 at the release bars as well. The
+routed netlist is proved equal to the RTL by the project's equivalence job.
 
 What changed since the first signed-off block (run 7):
 
