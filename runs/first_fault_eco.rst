@@ -14,7 +14,11 @@ routes the changed nets again (``make eco-layout``).
 Run 12 is that stage on the 1.0 database that the flow rebuilt from commit
 ``ca24155`` (its netlist equals run 9's), with 8 threads, then the ECO's
 whole sign-off on the working build with ``--record``, which wrote the
-ECO's rows of ``runs/signoff.csv``. The stage takes about 80 seconds from
+ECO's rows of ``runs/signoff.csv``. Its layout and configuration are those
+of commit ``6150212``. Its bench was the patch one change before the
+committed one, which adds reads of the addresses one bit away from each
+register; the committed bench passed the bench, mutants and coverage checks
+in CI of ``6150212``. The stage takes about 80 seconds from
 the 1.0 database to the GDS, and repeats exactly at its thread count.
 
 The patch
