@@ -5,7 +5,7 @@ One row for each run that decided something. Timing is at the slow corner
 (SS) in ``func`` with 5% derates and the setup uncertainty. Placement times
 with ideal clocks and estimated wires. Area is the standard-cell area of the
 scan netlist without the 15 register files (4,213 um2). Hold is at the fast
-corner (FF). Runs 5 to 12 give sign-off's own figures, with its extraction;
+corner (FF). Runs 5 to 13 give sign-off's own figures, with its extraction;
 the global-route overflow of run 5 was not kept (n/k).
 
 =====  ==========================  ============  ========  ==========  ========  ========  =====  ===========  ==========
@@ -23,6 +23,7 @@ run    record                      stage         WNS ps    TNS ps      hold ps  
 10     `whole sign-off`_           sign-off      +12.9     0           10.1      3         0      15,493       5cabcf8
 11     `whole sign-off`_           DRC only      n/a       n/a         n/a       n/a       0      15,493       5cabcf8
 12     `FIRST_FAULT ECO`_          sign-off      +13.7     0           10.1      n/a       0      15,518       3bdad42
+13     `whole sign-off`_           sign-off      +12.9     0           10.1      3         0      15,493       5cabcf8
 =====  ==========================  ============  ========  ==========  ========  ========  =====  ===========  ==========
 
 .. _first placement: first_placement.rst
@@ -46,6 +47,8 @@ the last run first.
 =========  ===========  ============  ==========================  =================================
 commit     wall time    CPUs          equivalence job             result
 =========  ===========  ============  ==========================  =================================
+6150212    54 min 44 s  0 to 14       equal, 8 s and 727 s; ECO   pass, beside runs 12 and 13
+                                      6 s and 871 s
 b6bd174    46 min 18 s  9 to 14       equal, 5 s and 646 s        pass, beside run 9 on CPUs 0 to 8
 120b3c4    61 min       not recorded  out of budget               pass, equivalence a listed miss
 c1c4e48    56 min       not recorded  out of budget               pass, equivalence a listed miss

@@ -154,5 +154,26 @@ check does not judge. Judged by the bounding boxes of their layer 1 shapes,
 the two draws hold about 116 distinct windows, some of which may also be
 among those of run 9. The rest of the die stays unchecked by the deck.
 
+Run 13, clean clone at the release bars
+---------------------------------------
+
+``make signoff`` ran on a fresh clone of commit ``e4f3b22`` with the build
+link pointing at an empty folder, beside CI of commit ``6150212`` and the end
+of run 12. It rebuilt release 1.0 from synthesis and signed it off with
+``--release``: SIGNOFF PASS with 30 checks (the record check and the 7
+planted faults among them), and the Vt mix, clock report, register-file
+slack, four-state, scan-shift, rotation and equivalence checks passed
+(``runs/excerpts/signoff_run13.txt``). Every figure equals run 9's.
+
+Its release 1.1 part then rebuilt the ECO and ran the ECO's sign-off, which
+stopped in the design check: ``make signoff`` had not made the patched bench
+(``there is no file build/mmse_eco1/source/tb/mmse_tb.sv``), so design,
+bench, gatesim, coverage and mutants failed to run. Run 12 had not shown it
+because the working build held the bench from an earlier ``make eco-bench``.
+The run was stopped. Commit ``afd232a`` splits the target into
+``signoff-1.0`` and ``signoff-1.1`` and makes the bench before the ECO's
+sign-off, and ``make signoff-1.1`` ran again in the same clone, pulled to that
+commit, whose other changes since ``e4f3b22`` are documents. It gave SIGNOFF PASS at the release bars with 31 checks (the record check and the 8 planted faults among them), every figure equal to run 12's but the simulation time, and the frozen-list, Vt-mix, clock-report, register-file slack, four-state, wrap, scan-shift, rotation and equivalence checks on the ECO passed. ``runs/excerpts/signoff_run13.txt`` ends with its lines.
+
 Not run in runs 5 to 10: antenna rules (the kit has none), and the fault and
 level checks, for which the configuration listed nothing.
