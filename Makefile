@@ -4,28 +4,25 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := ci
 BUILD := build
 SIGNOFF := signoff run signoff/mmse.toml
-ECO_SIGNOFF := signoff run signoff/mmse_eco1.toml
 
 include flow/flow.mk
 include flow/route.mk
 include flow/handoff.mk
-include flow/eco_first_fault.mk
 
-.PHONY: ci ci-rtl ci-layout signoff-1.0 signoff-1.1 model cases bench function xprop rotation early routed scan equiv vt-mix clock-report signoff \
+.PHONY: ci ci-rtl ci-layout model cases bench function xprop rotation wrap early routed scan equiv vt-mix clock-report signoff \
 	floorplan-picture timing-excerpt check-floorplan macro-slack equiv-routed
 
-# What CI runs on every landing: the model, then the checks on the RTL of
-# both releases on CPUs 8 to 14 beside the layout of 1.0 and its ECO on CPUs
-# 0 to 7, then both equivalence proofs side by side
+# What CI runs on every landing: the model, then the checks on the RTL on
+# CPUs 8 to 14 beside the layout on CPUs 0 to 7, then equivalence
 ci: model
 	$(MAKE) --no-print-directory -j2 -Orecurse ci-rtl ci-layout
-	$(MAKE) --no-print-directory -j2 -Orecurse equiv eco-equiv
+	$(MAKE) --no-print-directory equiv
 
 ci-rtl:
-	taskset -c 8-14 $(MAKE) --no-print-directory function eco-function xprop rotation eco-wrap
+	taskset -c 8-14 $(MAKE) --no-print-directory function xprop rotation wrap
 
 ci-layout:
-	taskset -c 0-7 $(MAKE) --no-print-directory place early routed scan eco-layout eco-frozen-check eco-scan
+	taskset -c 0-7 $(MAKE) --no-print-directory place early routed scan
 
 # Reference model self-test and the bench vectors it writes
 model:
@@ -50,6 +47,10 @@ xprop:
 # Rotation, macro use and lane clock gating, watched inside the testbench
 rotation:
 	tests/rotation/run.sh
+
+# FIRST_FAULT at the wrap of SUBBAND_COUNT and a clear on the counting edge
+wrap:
+	tests/wrap/run.sh
 
 # Constraints and taps of the placed design
 early: place
@@ -92,40 +93,26 @@ macro_slack = for corner in SS FF; do \
 macro-slack: finish
 	@$(call macro_slack,$(MMSE_BUILD)/final.def,$(MMSE_BUILD)/final.spef,$(LOGS)/macro_slack)
 
-# Picture of the routed block of release 1.1 with its cells coloured by
-# floorplan column, cut to 64 colours for the README (doc/images/floorplan.png)
-floorplan-picture: eco-layout
-	MMSE_PICTURE_DEF=$(ECO_BUILD)/final.def MMSE_PICTURE=$(ECO_BUILD)/reports/floorplan_full.png \
-		$(call picture_step,flow/floorplan_picture.tcl) > $(ECO_LOGS)/floorplan_picture.log 2>&1 \
-		|| (tail -5 $(ECO_LOGS)/floorplan_picture.log; exit 1)
-	convert $(ECO_BUILD)/reports/floorplan_full.png -colors 64 PNG8:$(ECO_BUILD)/reports/floorplan.png
-	@grep "^Picture" $(ECO_LOGS)/floorplan_picture.log
+# Picture of the routed block with its cells coloured by floorplan column,
+# cut to 64 colours for the README (doc/images/floorplan.png)
+floorplan-picture: finish
+	MMSE_PICTURE_DEF=$(MMSE_BUILD)/final.def MMSE_PICTURE=$(REPORTS)/floorplan_full.png \
+		$(call picture_step,flow/floorplan_picture.tcl) > $(LOGS)/floorplan_picture.log 2>&1 \
+		|| (tail -5 $(LOGS)/floorplan_picture.log; exit 1)
+	convert $(REPORTS)/floorplan_full.png -colors 64 PNG8:$(REPORTS)/floorplan.png
+	@grep "^Picture" $(LOGS)/floorplan_picture.log
 
 # Worst setup paths at SS and hold paths at FF of the last whole sign-off
 timing-excerpt:
 	python3 scripts/timing_excerpt.py $(BUILD)/signoff/mmse $(BUILD)/signoff/timing_excerpt.rst
 
-# The whole sign-off from a clean checkout at the release bars: release 1.0,
-# then the FIRST_FAULT ECO on its routed database (release 1.1), each with
-# the checks that signoff does not make. Each check runs even when one before
-# it fails, and make fails at the end.
-signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-1.0 || status=1; \
-	$(MAKE) --no-print-directory signoff-1.1 || status=1; \
-	exit $$status
-
-signoff-1.0: finish
+# The whole sign-off from a clean checkout at the release bars, then the
+# checks that signoff does not make. Each check runs even when one before it
+# fails, and make fails at the end.
+signoff: finish
 	@status=0; \
 	$(SIGNOFF) --release --out $(BUILD)/signoff/mmse || status=1; \
-	$(MAKE) -k --no-print-directory vt-mix clock-report macro-slack xprop scan rotation equiv || status=1; \
-	exit $$status
-
-# The ECO's sign-off reads the patched bench as well as its layout.
-signoff-1.1: eco-layout eco-bench
-	@status=0; \
-	$(ECO_SIGNOFF) --release --out $(BUILD)/signoff/mmse_eco1 || status=1; \
-	$(MAKE) -k --no-print-directory eco-checks || status=1; \
+	$(MAKE) -k --no-print-directory vt-mix clock-report macro-slack xprop scan rotation wrap equiv || status=1; \
 	exit $$status
 
 # Routed netlist against the RTL, through the synthesized netlist, and the

@@ -2,9 +2,7 @@
 #
 # Included after flow/route.mk. Every view is built afresh from a final
 # layout, read back once by the tool a top would use, and listed in a
-# manifest only when every read-back passes. make handoff builds the views
-# of release 1.1 from the FIRST_FAULT ECO, and make handoff-1.0 those of
-# release 1.0.
+# manifest only when every read-back passes.
 
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
@@ -68,13 +66,8 @@ define handoff_views
 	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) --source $(HANDOFF_SOURCE) --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES)
 endef
 
-.PHONY: handoff handoff-1.0
-handoff: HANDOFF_SOURCE = $(ECO_BUILD)
-handoff: HANDOFF_DIR = $(ECO_BUILD)/handoff
-handoff: eco-layout
-	$(handoff_views)
-
-handoff-1.0: HANDOFF_SOURCE = $(MMSE_BUILD)
-handoff-1.0: HANDOFF_DIR = $(MMSE_BUILD)/handoff
-handoff-1.0: finish
+.PHONY: handoff
+handoff: HANDOFF_SOURCE = $(MMSE_BUILD)
+handoff: HANDOFF_DIR = $(MMSE_BUILD)/handoff
+handoff: finish
 	$(handoff_views)

@@ -56,3 +56,9 @@ build = "python3 tests/faults/swapped_gate.py"
 needs = ["build/mmse/final.v", "build/mmse/synth.v", "build/mmse/synth_stages/*"]
 command = "make equiv-routed"
 says = "final.v against synth.v: NOT-EQUIVALENT"
+
+[[fault]]
+name = "wrap_bit30"
+patch = "tests/faults/wrap_bit30.patch"
+command = "make wrap"
+says = "FIRST_FAULT WRAP FAIL"

@@ -1,4 +1,4 @@
-# Modes, boundary, scan and crossings of mmse, shared by releases 1.0 and 1.1
+# Modes, boundary, scan and crossings of mmse
 
 [[mode]]
 name = "func"

@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
-# Own check of FIRST_FAULT in apb_regs: eco/first_fault/run_wrap.sh [RTL_DIR]
+# Own check of FIRST_FAULT in apb_regs: tests/wrap/run.sh [RTL_DIR]
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-rtl_dir=${1:-$root/build/mmse_eco1/source/rtl}
-work=${WRAP_WORK:-$root/build/mmse_eco1/wrap}
+rtl_dir=${1:-$root/rtl}
+work=${WRAP_WORK:-$root/build/wrap}
 
 fail() {
     echo "FIRST_FAULT WRAP FAIL: $*"
@@ -13,15 +13,15 @@ fail() {
 
 # Inputs
 for file in sync_2ff.sv reset_sync.sv apb_regs.sv; do
-    [ -f "$rtl_dir/$file" ] || fail "no $rtl_dir/$file (run make eco-rtl first)"
+    [ -f "$rtl_dir/$file" ] || fail "no $rtl_dir/$file"
 done
-[ -f "$root/eco/first_fault/wrap_tb.sv" ] || fail "no $root/eco/first_fault/wrap_tb.sv"
+[ -f "$root/tests/wrap/wrap_tb.sv" ] || fail "no $root/tests/wrap/wrap_tb.sv"
 mkdir -p "$work" || fail "cannot write $work"
 
 list=$work/wrap.f
 log=$work/wrap.log
 printf '%s\n' "$rtl_dir/sync_2ff.sv" "$rtl_dir/reset_sync.sv" "$rtl_dir/apb_regs.sv" \
-    "$root/eco/first_fault/wrap_tb.sv" > "$list"
+    "$root/tests/wrap/wrap_tb.sv" > "$list"
 
 # The simulator's command line comes from the tools' make include.
 (cd "$root" && timeout 300 make -s --no-print-directory -f tools/tools.mk \
