@@ -6,6 +6,14 @@ synth = "build/mmse/synth.v"
 def = "build/mmse/final.def"
 gds = "build/mmse/final.gds"
 
+# Goals of release 1.2
+# Release 1.1 gave 188.6 mW. The power goal rests on the register files' port
+# use in the workload (runs/power_breakdown.rst), and like the figure it is
+# an estimate.
+[[goal]]
+figure = "power_mw"
+max = 115
+
 # Faults for the own checks
 # Each damages one input of one check. The equivalence fault damages the
 # routed netlist, which only the first of the check's two steps reads, so it
