@@ -392,3 +392,126 @@ record is *Runs*, section FIRST_FAULT ECO.
        integration notes tell software to probe 0x020 for ``apb_pslverr``.
      - statement in the integration notes
      - open, by decision
+
+Release 1.2: register-file clock gates
+--------------------------------------
+
+Gating the register files' clocks changes the clock architecture, so the
+plan of the change was reviewed from the requirements, the specification and
+the plan alone, before the RTL was written. Rows C1 to C9 are its findings.
+The reviewer also worked through an enable's setup at SS, glitches on the
+enables, a core reset in any cycle and its release, power-up from unknown
+state, both resets, scan shift and the shift-capture boundary, the
+rotation's role changes, a read and a write in one cycle on one word and on
+two, equivalence, the ports, IR drop and the pass-through bus, and found no
+fault there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 29 20 8
+
+   * - row
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run that covers it
+     - status
+   * - C1
+     - A gate's clock-to-output delay sits between the tree and the macro
+       where a buffer stood before. Fed from the leaf buffer's input net, the
+       macro is then clocked after the flops that launch its 144 inputs, and
+       each input needs more of the 50 ps of hold that the macro asks. A
+       miss on ``ren_in`` or ``wen_in`` loses the access, because the gate
+       has already taken the enable.
+     - medium
+     - The flow sizes each gate up (``ICGx4_ASAP7_75t_L``), places it beside
+       its pin and then moves its clock to the tree net nearby whose arrival
+       plus the gate's own delay clocks the macro closest to 5 ps before the
+       register mean at SS. The macro hold budget is an estimate, because
+       the macro's view is typical only.
+     - sign-off hold at SS and FF in both modes, ``make macro-slack``, and
+       the hold buffer count of the layout record
+     - open
+   * - C2
+     - A later macro clock comes straight out of the one-cycle paths from
+       ``rdata_out`` into the factor column's broadcast register and the
+       lane operand registers.
+     - medium
+     - The clock placement of C1 serves here too.
+     - ``make macro-slack`` (setup out of the register files at SS) and
+       sign-off setup
+     - open
+   * - C3
+     - The flow step that takes ``rclk`` and ``wclk`` off the clock before
+       the tree would no longer find them on ``clk``, and the tree would
+       balance the gates' clock pins as sinks.
+     - low
+     - The step finds each macro pin's gate as the pin's driver, takes the
+       gate off the clock before the tree and stops on a pin that no gate
+       drives.
+     - the clock tree stage's log, which gives every macro clock pin's
+       arrival against the register mean
+     - open
+   * - C4
+     - The plan put every enable in the sequencer, while the receive writes
+       start in ``in_link`` and the drain reads in ``wt_link``. An enable
+       that depended on ``wt_ready`` or ``in_ready`` in the same cycle would
+       leave little time, or cut a clock pulse short as ``in_ready`` falls
+       with the reset.
+     - low
+     - The specification lists each enable with its unit and its registers.
+       ``gram_we`` and ``set_we`` are registers of ``in_link`` and ``set_re``
+       one of ``wt_link``, so no enable depends on a port or on a reset
+       synchronizer in the same cycle.
+     - ``make macro-slack``, which fails if any input port reaches a gate
+       enable and gives the enables' worst setup slack at SS
+     - open
+   * - C5
+     - The plan's list of Gram read enables left out the factor's own
+       broadcast reads. A gate decoding that list would give those reads no
+       edge, and the factor would broadcast a stale word.
+     - low
+     - Each gate's enable is the wrapper input that drives ``ren_in`` or
+       ``wen_in``, with no second decode.
+     - the bench, bit-exact against the model, and the rotation check,
+       which counts each macro clock edge against the access rebuilt from
+       the units' own signals
+     - open
+   * - C6
+     - The specification said that every clock gate of a domain is held open
+       during its reset, and that both macro ports are on ``clk``. A reset
+       test written from that text fails on all 30 macro gates.
+     - low
+     - Both sections are reworded. The lane gates are held open in reset so
+       that the reset reaches their registers. A register-file gate opens
+       only for an access, also in reset.
+     - statement; the rotation check judges every access in reset too, but
+       counts no macro edge inside a reset
+     - closed by statement
+   * - C7
+     - Power analysis without activity on the gated nets would still charge
+       every macro clock edge, and the SoC now sees a power that follows the
+       workload.
+     - low
+     - Sign-off's workload runs on the final netlist and takes the activity
+       of every pin, gated clock pins included. The integration notes give
+       the power at the sustained rate and the share of it that the macros
+       take, as estimates.
+     - sign-off power of release 1.2 against ``runs/power_breakdown.rst``
+     - open
+   * - C8
+     - The wrapper's gate is an x1 cell, and each gate drives a 25 fF macro
+       clock pin with no buffer after it.
+     - low
+     - The flow sizes the register-file gates to ``ICGx4_ASAP7_75t_L``. The
+       lane gates keep their cell.
+     - sign-off's slew and capacitance checks at every corner
+     - open
+   * - C9
+     - If an enable were registered a cycle early for timing, nothing would
+       make it 1 in every cycle with an access, and a write could be lost.
+     - low
+     - No enable needed it: every enable meets its setup at SS as it is, so
+       each gate takes exactly the wrapper's enable.
+     - ``make macro-slack``
+     - open
