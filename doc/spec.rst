@@ -179,8 +179,9 @@ Memories
 --------
 
 All 15 macros are ``fakeregfile_128x64``: one read port and one write port, 128
-words of 64 bits, both ports on ``clk``, each behind the wrapper
-``sram_2p_128x64``. A read returns the word at the read address one cycle
+words of 64 bits, each behind the wrapper ``sram_2p_128x64``. Both ports run on
+``clk``, each through a clock gate of its own that passes only the edges at
+which the port is used (section Clock gates). A read returns the word at the read address one cycle
 later. A write with a bit mask writes only the masked bits. A read of a word
 in the cycle that it is written returns an undefined value. The schedule never
 does that, and an assertion on every macro in the top checks it.
@@ -316,7 +317,8 @@ edge       stage
 
 A lane's pipeline is clock gated through ``clock_gate`` with the lane enable
 of the sequencer. While the core reset is asserted the gate is held open, so
-that the synchronous reset reaches the gated registers.
+that the synchronous reset reaches the gated registers (section Clock
+gates).
 
 Factor recurrence
 ~~~~~~~~~~~~~~~~~
@@ -456,8 +458,9 @@ Each reset (``rst_n`` for ``clk``, ``apb_rst_n`` for ``apb_clk``) is asserted
 asynchronously and released through a two-stage synchronizer
 (``reset_sync``) in its own domain. Every other register resets
 synchronously, because the kit's scan flops have no asynchronous reset.
-While a domain's synchronized reset is asserted, every clock gate in that
-domain is held open.
+While the core's synchronized reset is asserted, the lane clock gates are
+held open, so that the reset reaches the gated registers. The register-file
+clock gates are not, since the macros hold no reset state.
 
 ``in_ready`` and ``apb_pready`` are gated by their domain's synchronizer
 output, which falls with the reset itself, so neither port accepts a
@@ -480,6 +483,56 @@ The minimum of 8 clk cycles covers the synchronizer (2), the clock gate and
 the deepest pipeline; the SoC keeps it and releases the reset with the clock
 running. ``rst_n`` may be asserted at any time. The SoC releases ``rst_n`` and
 ``apb_rst_n`` in any order.
+
+Clock gates
+~~~~~~~~~~~
+
+Every clock gate is the kit's integrated clock gate behind ``clock_gate``. Its
+latch is open while ``clk`` is low, so the enable it holds at a rising edge is
+the one of the cycle that the edge ends, and a glitch on the enable while
+``clk`` is low never reaches the gated clock. The test enable of every gate is
+``scan_en``.
+
+===================  =====  ======================================  ==========================
+gate                 count  enable                                  gated pins
+===================  =====  ======================================  ==========================
+lane                 8      the lane's work (issue, load write,     the lane pipeline
+                            result grant, a valid stage) or the
+                            core reset
+Gram read            3      ``gram_read_enable`` of the sequencer   ``rclk`` of a Gram buffer
+                            (lane load, factor broadcast, solve
+                            broadcast)
+Gram write           3      ``gram_we`` of ``in_link`` with the     ``wclk`` of a Gram buffer
+                            receive select, or the factor
+                            write-back of the sequencer
+channel-set read     12     ``set_re`` of ``wt_link`` with the      ``rclk`` of a set macro
+                            drain select, or the solve read of
+                            the sequencer
+channel-set write    12     ``set_we`` of ``in_link`` with the      ``wclk`` of a set macro
+                            receive select and half, or the solve
+                            write-back of the sequencer
+===================  =====  ======================================  ==========================
+
+A register-file gate takes the same enable as the macro's ``ren_in`` or
+``wen_in``, so a macro sees a rising edge on a port's clock exactly at the
+edges at which that port reads or writes. Every enable is decoded from
+registers by a few gates (the deepest is the factor write-back's 7-bit word
+compare against the broadcast), and no enable depends on a port or on a reset
+synchronizer in the same cycle. At SS the enable must
+reach the gate one setup time before the gate's clock edge, which arrives
+about one gate delay (60 ps) before the macro's. That leaves about 690 ps of
+the 813.8 ps period, less 25 ps of uncertainty, for the enable's
+clock-to-output delay, two gates and the wire to the macro's edge.
+
+The gates stand beside the macros' clock pins, and each takes its clock from
+the tree net whose arrival clocks its macro about 5 ps before the register
+mean at SS. The macros want about 50 ps of hold on their inputs, and their
+timing view is typical only, so the macro budgets are estimates.
+
+In ``shift`` the test enable opens every gate, so both clock pins of every
+macro see every shift edge, and the macros are written wherever the shifted
+state leaves an enable high. They are not on the chains and hold nothing that
+a test needs.
 
 Crossings
 ~~~~~~~~~

@@ -363,6 +363,7 @@ module mmse #(
 
     sram_2p_128x64 u_gram (
       .clk           (clk),
+      .test_enable   (scan_en),
       .read_enable   (gram_read_enable[buffer]),
       .read_address  (gram_read_address[buffer*7 +: 7]),
       .read_data     (gram_data[buffer]),
@@ -410,6 +411,7 @@ module mmse #(
 
       sram_2p_128x64 u_sram (
         .clk           (clk),
+        .test_enable   (scan_en),
         .read_enable   (read_enable),
         .read_address  (read_address),
         .read_data     (read_data),

@@ -70,3 +70,9 @@ name = "wrap_bit30"
 patch = "tests/faults/wrap_bit30.patch"
 command = "make wrap"
 says = "FIRST_FAULT WRAP FAIL"
+
+[[fault]]
+name = "macro_gate_always_on"
+patch = "tests/faults/macro_gate_always_on.patch"
+command = "make rotation"
+says = "macro clock ran while idle"

@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-// White-box watch of the rotation, the macros and the lane clock gates around mmse_tb
+// White-box watch of the rotation, the macros and the lane and macro clock gates around mmse_tb
 module rotation_probe;
 
   localparam int LANES = 8;
@@ -40,6 +40,54 @@ module rotation_probe;
     for (genvar macro = 0; macro < 4; macro++) begin : gen_macro_taps
       assign set_write[set][macro] = bench.dut.gen_set[set].gen_macro[macro].write_enable;
       assign set_read[set][macro] = bench.dut.gen_set[set].gen_macro[macro].read_enable;
+    end
+  end
+
+  // Macro port clocks, Gram buffers first, then set s macro m at 3 + 4s + m
+  localparam int MACROS = 15;
+  localparam int READ = 0;
+  localparam int WRITE = 1;
+
+  wire       receive_gram_write = bench.dut.u_in_link.gram_we;
+  wire       receive_set_write = bench.dut.u_in_link.set_we;
+  wire       receive_set_half = bench.dut.u_in_link.set_half;
+  wire       drain_read = bench.dut.u_wt_link.set_re;
+  wire [2:0] rx_gram_select = bench.dut.u_sequencer.rx_gram_select;
+  wire [2:0] rx_set_select = bench.dut.u_sequencer.rx_set_select;
+  wire [2:0] drain_set_select = bench.dut.u_sequencer.drain_set_select;
+  wire [2:0] gram_read_request = bench.dut.u_sequencer.gram_read_enable;
+  wire       factor_write_enable = bench.dut.u_sequencer.factor_write_enable;
+  wire [2:0] factor_write_select = bench.dut.u_sequencer.factor_write_select;
+  wire       solve_read_enable = bench.dut.u_sequencer.solve_read_enable;
+  wire [2:0] solve_read_select = bench.dut.u_sequencer.solve_read_select;
+  wire       solve_write_enable = bench.dut.u_sequencer.solve_write_enable;
+  wire [2:0] solve_write_select = bench.dut.u_sequencer.solve_write_select;
+  wire       macro_clock [MACROS][2];
+  wire       macro_enable_port [MACROS][2];
+  int        macro_edges [MACROS][2];
+
+  for (genvar buffer = 0; buffer < 3; buffer++) begin : gen_gram_clock_taps
+    assign macro_clock[buffer][READ] = bench.dut.gen_gram[buffer].u_gram.u_macro.rclk;
+    assign macro_clock[buffer][WRITE] = bench.dut.gen_gram[buffer].u_gram.u_macro.wclk;
+    assign macro_enable_port[buffer][READ] = bench.dut.gen_gram[buffer].u_gram.read_enable;
+    assign macro_enable_port[buffer][WRITE] = bench.dut.gen_gram[buffer].u_gram.write_enable;
+  end
+
+  for (genvar set = 0; set < 3; set++) begin : gen_set_clock_taps
+    for (genvar macro = 0; macro < 4; macro++) begin : gen_macro_clock_taps
+      localparam int INDEX = 3 + 4 * set + macro;
+      assign macro_clock[INDEX][READ] = bench.dut.gen_set[set].gen_macro[macro].u_sram.u_macro.rclk;
+      assign macro_clock[INDEX][WRITE] = bench.dut.gen_set[set].gen_macro[macro].u_sram.u_macro.wclk;
+      assign macro_enable_port[INDEX][READ] = bench.dut.gen_set[set].gen_macro[macro].u_sram.read_enable;
+      assign macro_enable_port[INDEX][WRITE] = bench.dut.gen_set[set].gen_macro[macro].u_sram.write_enable;
+    end
+  end
+
+  for (genvar index = 0; index < MACROS; index++) begin : gen_macro_edges
+    for (genvar port = 0; port < 2; port++) begin : gen_port_edges
+      always @(posedge macro_clock[index][port]) begin
+        macro_edges[index][port]++;
+      end
     end
   end
 
@@ -138,12 +186,12 @@ module rotation_probe;
     end
   end
 
-  // Lane clock gates
+  // Lane and macro clock gates
   // The latch of each gate holds, at the rising edge of clk, the enable of the cycle that the
   // edge ends. So the work of a lane is sampled on the falling edge, and the gated edges are
   // counted from there to the next falling edge. The valid bits of the lane pipeline are
   // modelled on the free-running clock, so that a fault in the enable cannot hide the work
-  // that should have opened the gate.
+  // that should have opened the gate. The macro ports are judged the same way.
   logic [DEPTH:1] valid_model [LANES];
   logic           work_before [LANES];
   bit             quiet_before;
@@ -158,6 +206,36 @@ module rotation_probe;
   int             unknown_work [LANES];
   int             model_mismatches [LANES];
   int             gate_cycles;
+  logic           access_before [MACROS][2];
+  int             port_edges_at_sample [MACROS][2];
+  int             port_ran [MACROS][2];
+  int             port_access [MACROS][2];
+  int             port_idle [MACROS][2];
+  int             port_idle_edges [MACROS][2];
+  int             port_missed [MACROS][2];
+  int             port_double [MACROS][2];
+  int             port_unknown [MACROS][2];
+  int             port_enable_mismatches [MACROS][2];
+
+  // Accesses are rebuilt from the in_link, wt_link and sequencer outputs, not from the
+  // wrapper enables, so that a wrong enable inside a wrapper still shows.
+  function automatic logic macro_access(int index, int port);
+    int set;
+    int macro;
+    if (index < 3) begin
+      if (port == READ) begin
+        return gram_read_request[index];
+      end
+      return (receive_gram_write && rx_gram_select[index]) || (factor_write_enable && factor_write_select[index]);
+    end
+    set = (index - 3) / 4;
+    macro = (index - 3) % 4;
+    if (port == READ) begin
+      return (drain_read && drain_set_select[set]) || (solve_read_enable && solve_read_select[set]);
+    end
+    return (receive_set_write && rx_set_select[set] && (receive_set_half == macro[1])) ||
+           (solve_write_enable && solve_write_select[set]);
+  endfunction
 
   always @(negedge clk) begin
     int  edges;
@@ -190,6 +268,29 @@ module rotation_probe;
       end
     end
 
+    for (int index = 0; index < MACROS; index++) begin
+      for (int port = 0; port < 2; port++) begin
+        edges = macro_edges[index][port] - port_edges_at_sample[index][port];
+        port_edges_at_sample[index][port] = macro_edges[index][port];
+        if (sampled) begin
+          port_double[index][port] += (edges > 1);
+          if (access_before[index][port] === 1'b1) begin
+            port_access[index][port]++;
+            port_missed[index][port] += (edges == 0);
+          end
+          if (quiet) begin
+            port_ran[index][port] += (edges > 0);
+            if (access_before[index][port] === 1'b0) begin
+              port_idle[index][port]++;
+              port_idle_edges[index][port] += (edges > 0);
+            end else if (access_before[index][port] !== 1'b1) begin
+              port_unknown[index][port]++;
+            end
+          end
+        end
+      end
+    end
+
     // the cycle now running
     for (int index = 0; index < LANES; index++) begin
       if (core_rst_n === 1'b1 && lane_valid[index] !== valid_model[index]) begin
@@ -202,6 +303,14 @@ module rotation_probe;
         valid_model[index] = '0;
       end else begin
         valid_model[index] = {valid_model[index][DEPTH-1:1], lane_issue[index] === 1'b1};
+      end
+    end
+    for (int index = 0; index < MACROS; index++) begin
+      for (int port = 0; port < 2; port++) begin
+        access_before[index][port] = macro_access(index, port);
+        if (core_rst_n === 1'b1 && macro_enable_port[index][port] !== access_before[index][port]) begin
+          port_enable_mismatches[index][port]++;
+        end
       end
     end
     quiet_before = (core_rst_n === 1'b1) && (scan_en === 1'b0);
@@ -228,6 +337,15 @@ module rotation_probe;
       $display("PROBE lane %0d ran %0d work %0d idle %0d idle_edges %0d missed %0d double %0d unknown %0d model %0d",
                index, ran_cycles[index], work_cycles[index], idle_cycles[index], idle_edges[index],
                missed_edges[index], double_edges[index], unknown_work[index], model_mismatches[index]);
+    end
+    for (int index = 0; index < MACROS; index++) begin
+      for (int port = 0; port < 2; port++) begin
+        $display("PROBE port %s.%s ran %0d access %0d idle %0d idle_edges %0d missed %0d double %0d unknown %0d enable %0d",
+                 (index < 3) ? $sformatf("gram%0d", index) : $sformatf("set%0d_%0d", (index - 3) / 4, (index - 3) % 4),
+                 (port == READ) ? "read" : "write", port_ran[index][port], port_access[index][port],
+                 port_idle[index][port], port_idle_edges[index][port], port_missed[index][port],
+                 port_double[index][port], port_unknown[index][port], port_enable_mismatches[index][port]);
+      end
     end
     $display("PROBE END");
   end

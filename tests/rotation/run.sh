@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# White-box check of the rotation, the macros and the lane clock gates: tests/rotation/run.sh [RTL_DIR]
+# White-box check of the rotation, the macros and the lane and macro clock gates: tests/rotation/run.sh [RTL_DIR]
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -208,6 +208,68 @@ for run in "${runs[@]}"; do
     printf '%s\n' "${table[@]}"
 done
 
+# Macro port clock gates in both runs
+for run in "${runs[@]}"; do
+    cycles=$(probe "$run" cycles 7)
+    noisy=()
+    starved=()
+    unused=()
+    differing=()
+    table=()
+    for macro in "${macros[@]}"; do
+        line=$(printf '      %-8s' "$macro")
+        for port in read write; do
+            declare -A counts=()
+            while read -r name value; do
+                counts[$name]=$value
+            done < <(probe_item "$run" port "$macro.$port")
+            complete=1
+            for name in ran access idle idle_edges missed double unknown enable; do
+                is_count "${counts[$name]:-}" || complete=0
+            done
+            if [ "$complete" -eq 0 ] || ! is_count "$cycles" || [ "$cycles" -eq 0 ]; then
+                noisy+=("$macro.$port")
+                starved+=("$macro.$port")
+                line+="  $port: probe line incomplete"
+                unset counts
+                continue
+            fi
+            if [ "${counts[idle_edges]}" -gt 0 ] || [ "${counts[unknown]}" -gt 0 ] || [ "${counts[idle]}" -eq 0 ]; then
+                noisy+=("$macro.$port")
+            fi
+            if [ "${counts[missed]}" -gt 0 ] || [ "${counts[double]}" -gt 0 ]; then
+                starved+=("$macro.$port")
+            fi
+            # every port is used in the workload, see the macros line
+            if [ "$run" = workload ] && [ "${counts[access]}" -eq 0 ]; then
+                unused+=("$macro.$port")
+            fi
+            if [ "${counts[enable]}" -gt 0 ]; then
+                differing+=("$macro.$port")
+            fi
+            line+=$(printf '  %-5s ran %5.1f%% access %6d idle %6d idle edges %d missed %d double %d' "$port" \
+                "$(awk -v ran="${counts[ran]}" -v cycles="$cycles" 'BEGIN { print 100 * ran / cycles }')" \
+                "${counts[access]}" "${counts[idle]}" "${counts[idle_edges]}" "${counts[missed]}" "${counts[double]}")
+            unset counts
+        done
+        table+=("$line")
+    done
+    if [ "${#noisy[@]}" -eq 0 ]; then
+        report pass "macro gating $run: macro clock quiet, no edge on a port without an access (of $cycles cycles out of reset)"
+    else
+        report fail "macro gating $run: macro clock ran while idle, or no idle cycle, on ${noisy[*]}"
+    fi
+    if [ "${#starved[@]}" -eq 0 ] && [ "${#unused[@]}" -eq 0 ]; then
+        report pass "macro gating $run: macro clock running, one edge in every cycle with an access"
+    else
+        report fail "macro gating $run: macro clock missed an access, no single edge in a cycle with an access on ${starved[*]:-no port}, or no access at all on ${unused[*]:-no port}"
+    fi
+    if [ "${#differing[@]}" -ne 0 ]; then
+        report fail "macro gating $run: wrapper enables differ from the rebuilt accesses on ${differing[*]}"
+    fi
+    printf '%s\n' "${table[@]}"
+done
+
 # Core resets during a full rotation
 resets=$(probe core_reset resets 3)
 reset_busy=$(probe core_reset resets 5)
@@ -222,4 +284,4 @@ if [ "$failures" -ne 0 ]; then
     echo "ROTATION FAIL: $failures of the lines above failed, logs in $work"
     exit 1
 fi
-echo "ROTATION PASS: full rotation, every macro used, lane clocks gated exactly to their work"
+echo "ROTATION PASS: full rotation, every macro used, lane and macro clocks gated exactly to their work"
