@@ -8,6 +8,7 @@ SIGNOFF := signoff run signoff/mmse.toml
 include flow/flow.mk
 include flow/route.mk
 include flow/handoff.mk
+include flow/frozen_start.mk
 
 .PHONY: ci ci-rtl ci-layout model cases bench function xprop rotation wrap early routed scan equiv vt-mix clock-report signoff \
 	floorplan-picture timing-excerpt check-floorplan macro-slack equiv-routed
@@ -109,7 +110,7 @@ timing-excerpt:
 # The whole sign-off from a clean checkout at the release bars, then the
 # checks that signoff does not make. Each check runs even when one before it
 # fails, and make fails at the end.
-signoff: finish
+signoff: finish frozen-start
 	@status=0; \
 	$(SIGNOFF) --release --out $(BUILD)/signoff/mmse || status=1; \
 	$(MAKE) -k --no-print-directory vt-mix clock-report macro-slack xprop scan rotation wrap equiv || status=1; \

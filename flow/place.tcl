@@ -15,11 +15,34 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 # Global placement
-# A first pass with the pins free, then the pins again beside the cells that
-# use them, under the floorplan's side, group and mirror constraints that the
-# database keeps, then the timing-driven pass.
+# A first pass with the pins free, then the pins of release 1.1, which the
+# SoC's abstract holds, then the timing-driven pass. Release 1.1 placed them
+# beside the cells that use them, under the floorplan's side, group and
+# mirror constraints.
 global_placement -skip_io -density $place_density
-place_pins -hor_layers $pin_layers_west_east -ver_layers $pin_layers_north_south
+
+set tech [$db getTech]
+set pin_file [open flow/frozen_pins.txt]
+set frozen_pins 0
+foreach line [split [read $pin_file] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    lassign $line name layer_name x1 y1 x2 y2
+    set term [$block findBTerm $name]
+    if {$term eq "NULL" || $term eq ""} { error "frozen pin $name is no port of the design" }
+    foreach pin [$term getBPins] { odb::dbBPin_destroy $pin }
+    set pin [odb::dbBPin_create $term]
+    odb::dbBox_create $pin [$tech findLayer $layer_name] $x1 $y1 $x2 $y2
+    $pin setPlacementStatus PLACED
+    incr frozen_pins
+}
+close $pin_file
+set signal_ports 0
+foreach term [$block getBTerms] {
+    if {[$term getSigType] ni {POWER GROUND}} { incr signal_ports }
+}
+if {$frozen_pins != $signal_ports} { error "frozen pins: $frozen_pins of $signal_ports ports" }
+puts "Frozen pins: $frozen_pins ports placed as in release 1.1"
+
 global_placement -timing_driven -density $place_density
 write_db $build_dir/global_place.odb
 

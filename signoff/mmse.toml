@@ -6,13 +6,28 @@ synth = "build/mmse/synth.v"
 def = "build/mmse/final.def"
 gds = "build/mmse/final.gds"
 
+# Release 1.2 is a new layout of the 1.1 design behind the abstract of 1.1,
+# whose ports, pins and outline the placement stage of 1.1 fixed. make
+# frozen-start rebuilds that stage from the 1.1 design commit.
+[frozen]
+start = "build/release_1.1/source/build/mmse/place.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
 # Goals of release 1.2
-# Release 1.1 gave 188.6 mW. The power goal rests on the register files' port
-# use in the workload (runs/power_breakdown.rst), and like the figure it is
-# an estimate.
+# Release 1.1 gave 188.6 mW, 15,518 um2 and +13.7 ps of setup at SS. The power
+# goal rests on the register files' port use in the workload
+# (runs/power_breakdown.rst), and like the figure it is an estimate.
 [[goal]]
 figure = "power_mw"
 max = 115
+
+[[goal]]
+figure = "cell_area_um2"
+max = 15400
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0137
 
 # Faults for the own checks
 # Each damages one input of one check. The equivalence fault damages the
