@@ -10,7 +10,7 @@ include flow/route.mk
 include flow/handoff.mk
 include flow/frozen_start.mk
 
-.PHONY: ci ci-rtl ci-layout model cases bench function xprop rotation wrap early routed scan equiv vt-mix clock-report signoff \
+.PHONY: ci ci-rtl ci-layout model cases bench function xprop rotation wrap power-use power-groups hold-buffers early routed scan equiv vt-mix clock-report signoff \
 	floorplan-picture timing-excerpt check-floorplan macro-slack equiv-routed
 
 # What CI runs on every landing: the model, then the checks on the RTL on
@@ -53,6 +53,20 @@ rotation:
 wrap:
 	tests/wrap/run.sh
 
+# Share of cycles in which each register-file port is used in the workload
+power-use:
+	tests/power/run.sh
+
+# Power by group from the last whole sign-off
+power-groups:
+	python3 scripts/power_groups.py $(BUILD)/signoff/mmse --limits signoff/mmse.limits.toml
+
+# Hold buffers of the final layout, in all and on the input ports' paths
+hold-buffers: finish
+	MMSE_STAGE=final $(call layout_step,scripts/hold_buffers.tcl) > $(LOGS)/hold_buffers.log 2>&1 \
+		|| (tail -5 $(LOGS)/hold_buffers.log; exit 1)
+	@grep "^Hold buffers" $(LOGS)/hold_buffers.log
+
 # Constraints and taps of the placed design
 early: place
 	$(SIGNOFF) --early $(MMSE_BUILD)/place.def --out $(BUILD)/signoff/early
@@ -85,11 +99,13 @@ clock-report: finish
 	@grep "^Clock report" $(LOGS)/clock_report_final.log
 
 # Worst slack into and out of the register files, whose timing view is
-# typical only, at SS (setup) and FF (hold): $(call macro_slack,DEF,SPEF,LOG)
+# typical only, and into their clock gates' enables, at SS (setup) and FF
+# (hold): $(call macro_slack,DEF,SPEF,LOG)
 macro_slack = for corner in SS FF; do \
 	MMSE_CORNER=$$corner MMSE_LAYOUT=$(1) MMSE_SPEF=$(2) $(call open_layout_step,scripts/macro_slack.tcl) > $(3)_$$corner.log 2>&1 \
 		|| { tail -5 $(3)_$$corner.log; exit 1; }; \
-	grep -h "^Register file slack" $(3)_$$corner.log || exit 1; done
+	grep -h "^Register file slack" $(3)_$$corner.log || exit 1; \
+	grep -h "^Register file gate slack" $(3)_$$corner.log || exit 1; done
 
 macro-slack: finish
 	@$(call macro_slack,$(MMSE_BUILD)/final.def,$(MMSE_BUILD)/final.spef,$(LOGS)/macro_slack)

@@ -16,17 +16,25 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# Register file clock pins
-# We take them off the clock net before the tree and hang them on the
-# register tree once it is built, so that the tree builder does not balance
-# the macros apart from the flops around them.
-set macro_clock_terms {}
+# Register file clock gates
+# Each clock pin of a register file has a clock gate of its own. We take the
+# gates off the clock net before the tree and hang them on the register tree
+# once it is built, so that the tree builder does not balance the macros
+# apart from the flops around them.
+set macro_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach pin {rclk wclk} {
         set term [$inst findITerm $pin]
-        lappend macro_clock_terms $term
-        $term disconnect
+        set gate ""
+        foreach net_term [[$term getNet] getITerms] {
+            if {[$net_term isOutputSignal]} { set gate [$net_term getInst] }
+        }
+        if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+            error "[$inst getName]/$pin is not driven by a clock gate"
+        }
+        lappend macro_gates $term $gate
+        [$gate findITerm CLK] disconnect
     }
 }
 
@@ -38,7 +46,7 @@ report_cts
 
 # Leaf nets of the free-running clock
 # A leaf net drives register clock pins. The lane registers behind their
-# clock gates are left out, since a macro must see every edge.
+# clock gates are left out, since the register-file gates need the free clock.
 proc free_leaf_nets {net} {
     set leaves {}
     set registers 0
@@ -69,16 +77,17 @@ foreach net [free_leaf_nets [[$block findBTerm clk] getNet]] {
 }
 puts "Clock tree: [llength $leaf_drivers] leaf buffers on the free-running clk tree"
 
-# Register files on the register tree
-# Each macro gets a buffer of its own, driven from the net that feeds the
-# leaf buffer nearest its clock pins, so that it is clocked with the flops of
-# that leaf. The buffer stands just outside the macro's halo beside the pins:
-# the two clock pins take 50 fF, which through a long wire would clock the
-# macro late.
+# Register file clocks beside their macros
+# Each macro gets a clock buffer of its own that drives its two gates, so
+# that a tree net carries one short branch for each macro it clocks. Buffer
+# and gates stand just outside the macro's halo beside the clock pins. The
+# gates are sized up, since a clock pin takes 25 fF. They first take their
+# clock from the net that feeds the leaf buffer nearest the pins.
 set buffer_master [$db findMaster $clock_macro_buffer]
-set buffer_width [$buffer_master getWidth]
+set gate_master [$db findMaster $clock_macro_gate]
 set halo [expr {round($macro_halo * $dbu)}]
-foreach {read_term write_term} $macro_clock_terms {
+set macro_buffers {}
+foreach {read_term read_gate write_term write_gate} $macro_gates {
     set macro [$read_term getInst]
     set pin_box [$read_term getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
@@ -94,22 +103,28 @@ foreach {read_term write_term} $macro_clock_terms {
         }
     }
     set macro_box [$macro getBBox]
-    if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
-        set buffer_x [expr {[$macro_box xMin] - $halo - $buffer_width}]
-    } else {
-        set buffer_x [expr {[$macro_box xMax] + $halo}]
-    }
+    set west [expr {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x}]
     set name [string map {. _} [$macro getName]]
     set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$name]
     set output [odb::dbNet_create $block clknet_macro_$name]
     $output setSigType CLOCK
     [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
     [$buffer findITerm Y] connect $output
-    $read_term connect $output
-    $write_term connect $output
-    $buffer setLocation $buffer_x $pin_y
-    $buffer setPlacementStatus PLACED
-    puts [format "Clock tree: %s fed beside %s, %.1f um from its clock pins" [$macro getName] [$nearest getName] [expr {$best / double($dbu)}]]
+    foreach cell [list $buffer $read_gate $write_gate] term [list $read_term $read_term $write_term] {
+        if {$cell ne $buffer} {
+            $cell swapMaster $gate_master
+            [$cell findITerm CLK] connect $output
+            [$term getNet] setSigType CLOCK
+        }
+        set width [[$cell getMaster] getWidth]
+        set box [$term getBBox]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$cell eq $buffer} { set y [expr {$y - [$buffer_master getHeight]}] }
+        set x [expr {$west ? [$macro_box xMin] - $halo - $width : [$macro_box xMax] + $halo}]
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+    }
+    lappend macro_buffers $buffer $read_term $write_term
 }
 global_connect
 detailed_placement
@@ -122,13 +137,92 @@ set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Register file buffers on the register tree
+# A gate is slower than a leaf buffer, so on the leaf's own input net the
+# macro would be clocked after the flops around it and need more hold on its
+# 144 inputs. Each macro buffer therefore moves to the net of the
+# free-running tree within reach whose arrival clocks the macro closest to a
+# little before the register mean at the slow corner. A net takes two macro
+# buffers at most, so that no tree net is loaded much beyond what the tree
+# builder sized it for. Below a lane gate the clock stops while the lane is
+# idle, so those nets never qualify.
+proc clock_arrival {pin} {
+    with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+    if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        return [expr {($early + $late) / 2}]
+    }
+    error "no clk arrival at [get_full_name $pin]"
+}
+
+proc free_tree_buffers {net} {
+    set buffers {}
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} continue
+        set inst [$term getInst]
+        if {[string match BUF* [[$inst getMaster] getName]] && ![string match clkbuf_macro_* [$inst getName]]} {
+            lappend buffers $inst {*}[free_tree_buffers [[$inst findITerm Y] getNet]]
+        }
+    }
+    return $buffers
+}
+
+# A buffer moves to the tap whose arrival, plus the delay from the buffer's
+# input to its sink seen on the present tap, lands the sink closest to its
+# target. Two rounds, since a new tap brings its own wire.
+proc retap {buffer sink_pin target} {
+    global taps taken reach taps_per_net
+    set delay [expr {[clock_arrival $sink_pin] - [clock_arrival [get_pins [$buffer getName]/A]]}]
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set choice ""
+    set best 0
+    foreach {net arrival location} $taps {
+        if {[dict exists $taken [$net getName]] && [dict get $taken [$net getName]] >= $taps_per_net} continue
+        lassign $location x y
+        if {abs($x - $buffer_x) + abs($y - $buffer_y) > $reach} continue
+        set miss [expr {abs($arrival + $delay - $target)}]
+        if {$choice eq "" || $miss < $best} {
+            set choice $net
+            set best $miss
+        }
+    }
+    if {$choice eq ""} {
+        puts "Clock tree: no free tree net within reach of [$buffer getName], which stays where it is"
+        return
+    }
+    dict incr taken [$choice getName]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $choice
+}
+
+set mean [mean_clock_arrival clk slow]
+set reach [expr {round($macro_tap_reach * $dbu)}]
+foreach round {1 2} {
+    set taps {}
+    foreach inst [free_tree_buffers [[$block findBTerm clk] getNet]] {
+        lappend taps [[$inst findITerm A] getNet] [clock_arrival [get_pins [$inst getName]/A]] [$inst getLocation]
+    }
+    set taken [dict create]
+    foreach {buffer read_term write_term} $macro_buffers {
+        set macro_pin [get_pins [[$read_term getInst] getName]/[[$read_term getMTerm] getName]]
+        retap $buffer $macro_pin [expr {$mean - $macro_clock_lead}]
+    }
+    estimate_parasitics -placement
+}
+foreach {buffer read_term write_term} $macro_buffers {
+    foreach term [list $read_term $write_term] {
+        set macro_pin [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+        puts [format "Clock tree: %s on %s, %+.1f ps from the register mean" [get_full_name $macro_pin] \
+            [[[$buffer findITerm A] getNet] getName] [expr {[clock_arrival $macro_pin] - $mean}]]
+    }
+}
 report_clock_latency
 report_clock_skew
 
 # Repair
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 detailed_placement
 check_placement
 

@@ -73,7 +73,7 @@ proc clear_changed_wires {before} {
 set before [cell_states]
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
-repair_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
+repair_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -hold_missed_only
 detailed_placement
 check_placement
 clear_changed_wires $before

@@ -21,17 +21,37 @@ foreach {layers adjustment} $global_route_adjustments {
 }
 global_route -congestion_report_file $build_dir/reports/congestion.rpt -verbose
 
+# Constraints on the routes
+# Port budgets count from the register nearest the mean clock arrival, so
+# the SDC is read again once the global routes price the tree. The first read
+# serves the timing-driven routes.
+estimate_parasitics -global_routing
+read_sdc constraints/flow.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+lassign [at_mean_arrival clk] -> clock -> reference
+puts "Port budget reference: [get_full_name $reference]"
+
+# Input ports out of hold repair
+# The global routes price the clock branch to the west edge far slower than
+# extraction does, so the port paths look up to 57 ps harder here than at
+# sign-off. Their hold is therefore dropped in this session only, and it is
+# repaired by the clock tree stage on placement and by the ECO on extracted
+# parasitics. Setup stays timed.
+set_false_path -hold -from [all_inputs -no_clocks]
+report_worst_slack -max
+report_worst_slack -min
+
 # Repair on the routes
 # Each round reroutes the nets that it touched, and beside the macro stacks
 # some of them come back much longer than the repair assumed. A second round
-# repairs those; a third gained nothing more.
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
+# repairs those; a third gained nothing more. Ends that meet the hold margin
+# get no further padding, since the clock estimate of the global routes moves
+# with every round.
 foreach round {1 2} {
     global_route -start_incremental
     repair_design
-    repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+    repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -hold_missed_only
     detailed_placement
     global_route -end_incremental -congestion_report_file $build_dir/reports/congestion.rpt
     estimate_parasitics -global_routing

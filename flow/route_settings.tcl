@@ -11,7 +11,16 @@ if {[info exists env(MMSE_THREADS)]} {
 set clock_wire_layer M5
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_macro_buffer BUFx12f_ASAP7_75t_L
+
+# Register file clocks
+# The macros want 50 ps of hold on a typical-only view, so each is clocked a
+# little before the registers around it, from a tree net within reach of its
+# buffer. The buffer drives only the two gates beside it.
+set clock_macro_buffer BUFx4f_ASAP7_75t_L
+set clock_macro_gate ICGx4_ASAP7_75t_L
+set macro_clock_lead 5
+set macro_tap_reach 60
+set taps_per_net 2
 
 # Repair after the tree
 # Hold is repaired to 10 ps, so that it stays met once the wires are

@@ -1,5 +1,6 @@
-# Worst slack of the paths into and out of the register files, against the
-# whole block's, at one corner: MMSE_CORNER (SS or FF), MMSE_LAYOUT, MMSE_SPEF
+# Worst slack of the paths into and out of the register files and into their
+# clock gates' enables, against the whole block's, at one corner:
+# MMSE_CORNER (SS or FF), MMSE_LAYOUT, MMSE_SPEF
 
 if {![info exists env(MMSE_BUILD)]} {
     set env(MMSE_BUILD) build/mmse
@@ -59,3 +60,14 @@ set into [slack_of -path_delay $kind -to $macro_inputs]
 set out_of [slack_of -path_delay $kind -from $macro_cells]
 puts [format "Register file slack %s %s: block %s ps, into the register files %s ps, out of them %s ps" \
     $corner [expr {$kind eq "max" ? "setup" : "hold"}] $block $into $out_of]
+
+# Register-file clock gates
+# Every gate enable must come from registers of the core, never from a port
+# in the same cycle.
+set gate_cells [get_cells -filter "ref_name =~ ICG*" {*u_read_gate.u_icg *u_write_gate.u_icg}]
+if {[llength $gate_cells] != 30} { fail "[llength $gate_cells] register-file clock gates, not 30" }
+set enables [get_pins -of_objects $gate_cells -filter "lib_pin_name == ENA"]
+set from_ports [find_timing_paths -path_delay $kind -from [all_inputs] -to $enables -group_path_count 1]
+if {[llength $from_ports]} { fail "a port reaches [get_full_name [get_property [lindex $from_ports 0] endpoint]]" }
+puts [format "Register file gate slack %s %s: enables %s ps, no port reaches an enable" \
+    $corner [expr {$kind eq "max" ? "setup" : "hold"}] [slack_of -path_delay $kind -to $enables]]
