@@ -174,3 +174,17 @@ tree stage on placement parasitics and by the ECO on extracted ones, which
 times ``in_data[10]`` within 1.2 ps of sign-off. By the clock tree stage's
 20 ps shortfall on ``in_data`` the ECO would then add about two ``BUFx2`` to
 each ``in_data`` path.
+
+Fix in release 1.2
+------------------
+
+``flow/global_route.tcl`` now reads ``constraints/flow.sdc`` again after
+``estimate_parasitics -global_routing`` and sets ``set_false_path -hold
+-from [all_inputs -no_clocks]`` for its own session, and every hold repair
+runs with ``-hold_missed_only``. A trial on the clock tree database of
+release 1.1's netlist, carried to the final stage, left 2,706 hold buffers
+(1,314 on input-port paths): the global-route stage added none to the
+ports, but its setup repair took 112 of the clock tree stage's buffers off
+the ``in_data`` paths and the ECO put them back with more. Release 1.2
+keeps the fix; its layout (run 15, *Gated register-file clocks and the port
+hold repair*) has 1,840 hold buffers, 1,069 of them on input-port paths.
