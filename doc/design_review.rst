@@ -431,7 +431,7 @@ fault there.
        the macro's view is typical only.
      - sign-off hold at SS and FF in both modes, ``make macro-slack``, and
        the hold buffer count of the layout record
-     - open
+     - closed, run 15: sign-off hold +6.0 ps at FF, +20.1 ps into the register files
    * - C2
      - A later macro clock comes straight out of the one-cycle paths from
        ``rdata_out`` into the factor column's broadcast register and the
@@ -440,7 +440,7 @@ fault there.
      - The clock placement of C1 serves here too.
      - ``make macro-slack`` (setup out of the register files at SS) and
        sign-off setup
-     - open
+     - closed, run 15: +14.4 ps out of the register files at SS
    * - C3
      - The flow step that takes ``rclk`` and ``wclk`` off the clock before
        the tree would no longer find them on ``clk``, and the tree would
@@ -451,7 +451,7 @@ fault there.
        drives.
      - the clock tree stage's log, which gives every macro clock pin's
        arrival against the register mean
-     - open
+     - closed, run 15: macros -11.0 to +14.5 ps from the mean at SS
    * - C4
      - The plan put every enable in the sequencer, while the receive writes
        start in ``in_link`` and the drain reads in ``wt_link``. An enable
@@ -465,7 +465,7 @@ fault there.
        synchronizer in the same cycle.
      - ``make macro-slack``, which fails if any input port reaches a gate
        enable and gives the enables' worst setup slack at SS
-     - open
+     - closed, run 15: enables +100.0 ps at SS, no port path
    * - C5
      - The plan's list of Gram read enables left out the factor's own
        broadcast reads. A gate decoding that list would give those reads no
@@ -476,7 +476,7 @@ fault there.
      - the bench, bit-exact against the model, and the rotation check,
        which counts each macro clock edge against the access rebuilt from
        the units' own signals
-     - open
+     - closed, run 15 and the rotation check
    * - C6
      - The specification said that every clock gate of a domain is held open
        during its reset, and that both macro ports are on ``clk``. A reset
@@ -498,7 +498,7 @@ fault there.
        the power at the sustained rate and the share of it that the macros
        take, as estimates.
      - sign-off power of release 1.2 against ``runs/power_breakdown.rst``
-     - open
+     - closed, run 15: 106.4 mW, of which 38.7 mW in the register files
    * - C8
      - The wrapper's gate is an x1 cell, and each gate drives a 25 fF macro
        clock pin with no buffer after it.
@@ -506,7 +506,7 @@ fault there.
      - The flow sizes the register-file gates to ``ICGx4_ASAP7_75t_L``. The
        lane gates keep their cell.
      - sign-off's slew and capacitance checks at every corner
-     - open
+     - closed, run 15: electrical check passed
    * - C9
      - If an enable were registered a cycle early for timing, nothing would
        make it 1 in every cycle with an access, and a write could be lost.
@@ -514,4 +514,60 @@ fault there.
      - No enable needed it: every enable meets its setup at SS as it is, so
        each gate takes exactly the wrapper's enable.
      - ``make macro-slack``
-     - open
+     - closed, run 15
+
+Review of release 1.1
+---------------------
+
+Release 1.1 as handed off was read against the requirements once more. Rows
+H1 to H5 are the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 29 20 8
+
+   * - row
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run that covers it
+     - status
+   * - H1
+     - The README's open list gave the register files' share as "120.3 mW of
+       the 190.7 mW", but 190.7 mW is release 1.0's figure and the table
+       above it gave 188.6 mW for 1.1.
+     - low
+     - Every figure of a paragraph now comes from the run that the paragraph
+       names.
+     - the README of release 1.2
+     - closed
+   * - H2
+     - Run 13 was not one uninterrupted ``make signoff``: its 1.0 part ran on
+       one commit and its 1.1 part on another after a fix.
+     - medium
+     - The release run of 1.2 is one ``make signoff`` on a clean clone of the
+       release's design commit, with ``--release``.
+     - run 17
+     - closed, run 17
+   * - H3
+     - CI took 54 min 44 s on a clean clone of ``6150212``, against an aim
+       of 30 minutes.
+     - low
+     - With one design at HEAD, CI runs one layout and one proof. Its time
+       is recorded in *Runs*, section CI on a clean clone.
+     - ``.ci/run`` on a clean clone of the landing
+     - closed when the CI row of the landing is under 45 minutes
+   * - H4
+     - The 1.1 hand-off manifest names a commit with uncommitted changes.
+     - low
+     - The 1.2 views are built on the clean clone of the release run, so the
+       manifest names the release commit.
+     - ``make handoff`` after run 17
+     - closed, run 17
+   * - H5
+     - Five survivors of further mutant draws had no better test.
+     - low
+     - The bench is locked for release 1.2, so they stay listed in the README
+       with the test that each needs.
+     - the next change that opens the bench
+     - open, by decision

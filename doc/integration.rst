@@ -2,36 +2,38 @@ Markermeer-MMSE integration notes
 =================================
 
 ``mmse`` is a hard macro of 197.10 by 157.68 um (31,079 um2) with its outline
-fixed at RTL freeze. Release 1.1 holds 105,376 placed cells and 15 register
+fixed at RTL freeze. Release 1.2 holds 102,785 placed cells and 15 register
 files. The SoC carries four instances, one per 100 MHz carrier. The ports,
 registers and their behaviour are specified in *Markermeer-MMSE interface*.
 
-Every figure below is of release 1.1 and comes from whole sign-off run 13 of
+Every figure below is of release 1.2 and comes from whole sign-off run 17 of
 ``runs/`` (``make signoff`` on a clean clone) or from ``make handoff`` on the
 same routed database, unless the text names another run. Figures marked
 (est.) rest on the register files' typical-only timing view, or on their
 power, which is only what their view and the limits state.
 
-Release 1.1
+Release 1.2
 -----------
 
-Release 1.1 adds the read-only register FIRST_FAULT at 0x020, which gives
-the number of the first faulty subband since the last APB reset or
-``clear``. It is an ECO on the routed database of release 1.0, and nothing
-else changes at the boundary: ports, pins and their order, the outline,
-every 1.0 cell's place and the clock tree but its 32 new sinks are those of
-1.0, which sign-off compares with the 1.0 database. Scan chain 7 is longer
-(see Test). Software that must run on both releases can read 0x020 once
-after reset: release 1.0 answers with ``apb_pslverr`` at 1, release 1.1
-without it. The views of release 1.0 stay buildable with ``make
-handoff-1.0``.
+Release 1.2 is a new layout of the 1.1 design in which every register file's
+read and write clocks are gated by their port's access. Nothing changes at
+the boundary: the ports, the registers, the pins and their order and the
+outline are those of release 1.1, which sign-off compares with the 1.1
+placement, so the SoC takes 1.2 with the abstract of 1.1. What moves is the
+power, which now follows the workload (see Power), and the timing models,
+which carry the new layout's insertion delay and slacks (see Clock). Scan
+chains hold the same registers, though the chains are stitched afresh by
+location, so a 1.1 pattern does not fit 1.2 (see Test).
+
+Release 1.1 added the read-only register FIRST_FAULT at 0x020. Software that
+must run on 1.0 as well can read 0x020 once after reset: release 1.0 answers
+with ``apb_pslverr`` at 1, releases 1.1 and 1.2 without it.
 
 Views
 -----
 
-``make handoff`` builds the views from the routed database of release 1.1
-into ``build/mmse_eco1/handoff`` (``make handoff-1.0``: release 1.0 into
-``build/mmse/handoff``), reads each one back and writes ``manifest.json`` with
+``make handoff`` builds the views from the routed database into
+``build/mmse/handoff``, reads each one back and writes ``manifest.json`` with
 the size, SHA-256 and source commit of every file. Nothing generated is
 committed.
 
@@ -62,8 +64,10 @@ SDC by the timing tool, and the netlist is linked against the kit's libraries.
 The netlist is not simulated there. Its equivalence with the RTL is the job
 of ``make equiv``.
 
-A few port arcs of each func model were compared with the flat block at the
-same corner (``runs/handoff_arcs.rst``). Every model figure lies on the safe
+A few port arcs of each func model of releases 1.0 and 1.1 were compared
+with the flat block at the same corner (``runs/handoff_arcs.rst``). The
+read-back of 1.2 repeats its own arc check, but that comparison was not
+written up again for 1.2. Every model figure lies on the safe
 side of the flat one. The largest gap is the hold of ``apb_psel``, where the
 model asks for 2.8 to 6.1 ps more than the block needs in release 1.1 (2.8 to
 6.2 ps in 1.0). The shift models were not compared.
@@ -99,24 +103,23 @@ Clock
 -----
 
 ``clk`` enters in the middle of the north edge, above the factor column, to
-keep the block's clock tree short. The tree has bounded skew, and the
-register files hang on the register tree.
+keep the block's clock tree short. The tree has bounded skew. Each register
+file's two clock gates hang on the register tree through a buffer of their
+own, so that the macro is clocked a little before the registers around it.
 
 ======  ====================================  ===========================
 corner  ``clk``, mean arrival at registers    ``apb_clk``, mean arrival
 ======  ====================================  ===========================
-SS      274.5 ps                              73.9 ps
-TT      202.6 ps                              53.8 ps
-FF      162.7 ps                              42.4 ps
+SS      286.7 ps                                71.6 ps
+TT      211.7 ps                                52.2 ps
+FF      169.6 ps                                41.2 ps
 ======  ====================================  ===========================
 
 The port budgets count from that mean arrival, so the SoC balances its tree
 to the block's registers and not to the ``clk`` pin. The Liberty models carry
 the insertion delay in their arcs. The registers on port paths lie within
-28.0 ps of the mean at SS, against the 40.7 ps (5% of the period) that the
-limits allow. The ``apb_clk`` arrivals are 2 to 3 ps later than in release 1.0
-(71.1, 51.9 and 40.9 ps), because the ECO hung 32 flops on five of its
-leaves.
+17.7 ps of the mean at SS, against the 40.7 ps (5% of the period) that
+the limits allow (28.0 ps in release 1.1).
 
 ============  =========  =========  ===============================
 interface     in, max    out, max   counted from
@@ -128,33 +131,41 @@ APB           4 ns       4 ns       mean ``apb_clk`` arrival
 ============  =========  =========  ===============================
 
 The minimum input and output delays are 0 on every interface. Setup slack is
-+13.7 ps at SS and hold slack +10.1 ps at FF with these budgets (+12.9 and
-+10.1 ps in release 1.0). Paths into and out of the register files rest on
++16.9 ps at SS and hold slack +6.0 ps at FF with these budgets (+13.7 and
++10.1 ps in release 1.1). Paths into and out of the register files rest on
 their typical-only view, doubled in margin by the constraints, so their
-slack is an estimate. On the flow's extraction of release 1.1 (``make
-eco-macro-slack``) the worst of them has +78.5 ps of setup at SS into a
-register file and +43.3 ps out of one, and +15.5 ps of hold at FF into one
-and +179.6 ps out of one, against +10.6 ps and +10.5 ps for the whole block
-in the same session.
+slack is an estimate. On the flow's extraction (``make macro-slack``) the
+worst of them has +33.8 ps of setup at SS into a register file and +14.4 ps
+out of one, and +20.1 ps of hold at FF into one and +158.1 ps out of one. The
+worst setup path of the block leaves a register file in this release. The
+30 register-file gate enables have +100.0 ps of setup and +96.3 ps of hold,
+and no port reaches one.
 
 Power
 -----
 
-Sign-off gives 190.7 mW (est.) at TT for the workload run of the testbench
-(47.7 us at the full clock rate). Of this, 120.3 mW is
-charged to the 15 register files and 70.3 mW to the logic, of which 11.2 mW
-is the clock tree and 2.0 mW leakage.
+Sign-off gives 106.4 mW (est.) at TT for the workload run of the testbench
+(the sustained workload at the full clock rate), against 188.6 mW in
+release 1.1. Of this, 38.7 mW is charged to the 15 register files and the
+rest to the logic, of which 11.1 mW is the clock tree and 2.0 mW leakage.
 
-The register-file figure counts each macro twice. The kit's view charges
-1.345 pJ for each clock edge (6.6 mW a macro at full rate), and the limits
-add 1.2 mW a macro on top of that, which is what the IR target assumes for
-a macro. The block's own IR drop is therefore judged on
-more current than the requirements assume. The SoC's power analysis should
-take 1.2 mW a macro, or about 88 mW for the block at TT.
+The register files' power now follows their use. The kit's view charges
+1.345 pJ for each clock edge on each of a macro's two clock pins, and a pin
+now sees an edge only in a cycle with an access on its port: about 31% of
+cycles for a read port and 3 to 5% for a write port in the sustained
+workload (``runs/power_breakdown.rst``). At full rate with every port idle
+the 30 clock pins draw nothing but leakage, and with every port busy they
+would draw about 99 mW as in 1.1. A top that budgets power by activity
+should take the port use of its own traffic.
+
+The register-file figure counts each macro twice. The limits add 1.2 mW a
+macro, which is what the IR target assumes for a macro, on top of the kit's
+view. The SoC's power analysis should take the view's share alone, or about
+88.4 mW for the block at TT in this workload.
 
 The block's supply pins are its M7 straps (``VDD`` and ``VSS``). Sign-off
 feeds each rail over the whole of these straps and reads a static drop of
-1.49% (est.) on the worst rail at the power above, against the limit of 3%. This
+0.88% (est.) on the worst rail at the power above, against the limit of 3%. This
 drop covers only the block, from its M7 straps down to the cells. The drop in
 the SoC's grid down to the M7 straps comes on top and must be budgeted at the
 top, with straps on M8 dense enough to feed every M7 strap of the block.
@@ -219,14 +230,14 @@ The block has full scan with eight chains of 16,317 registers in all.
 =====  ===========  =========  ===========
 chain  clock        registers  wire length
 =====  ===========  =========  ===========
-0      ``clk``      2,307      3,804 um
-1      ``clk``      2,307      3,525 um
-2      ``clk``      2,307      2,964 um
-3      ``clk``      2,307      3,865 um
-4      ``clk``      2,307      3,591 um
-5      ``clk``      2,307      3,013 um
-6      ``clk``      2,306      3,734 um
-7      ``apb_clk``  169        253 um
+0      ``clk``      2,307      3,820 um
+1      ``clk``      2,307      3,503 um
+2      ``clk``      2,307      2,983 um
+3      ``clk``      2,307      3,912 um
+4      ``clk``      2,307      3,570 um
+5      ``clk``      2,307      2,950 um
+6      ``clk``      2,306      3,689 um
+7      ``apb_clk``  169        260 um
 =====  ===========  =========  ===========
 
 The tester drives ``scan_en``, ``scan_mode``, ``scan_in[7:0]``, ``clk`` and
@@ -234,17 +245,19 @@ The tester drives ``scan_en``, ``scan_mode``, ``scan_in[7:0]``, ``clk`` and
 10 ns with ``scan_en`` and ``scan_mode`` at 1, and every other port is timed
 with 4 ns outside the block. ``scan_mode`` holds both synchronized resets
 inactive. In functional operation the SoC holds ``scan_en`` and
-``scan_mode`` at 0. ``make eco-scan`` shifts a pattern through every chain of
-the routed netlist of release 1.1 (``make scan``: release 1.0). Chain 7 holds
-the 137 registers of release 1.0 in their order and then the 32 FIRST_FAULT
-registers. Each scan flop inverts, and 32 is even, so the chain's inversion
-from ``scan_in[7]`` to ``scan_out[7]`` is that of release 1.0.
+``scan_mode`` at 0. ``make scan`` shifts a pattern through every chain of
+the routed netlist. The chains hold the registers of release 1.1 but are
+stitched afresh by location on the new placement, so their order differs
+and a 1.1 pattern does not fit 1.2. The register files are not on the chains.
+In shift their clock gates are open, so both clock pins of every macro see
+every shift edge and the macros are written wherever the shifted state
+leaves an enable high. Their content is undefined after shift.
 
 Threshold flavours
 ------------------
 
-The routed block of release 1.1 holds 72,766 RVT cells (69.1%) and 32,610 LVT
-cells (30.9%) and no SLVT, against the limits of at most 32% SLVT and at least
+The routed block holds 73,632 RVT cells (71.6%) and 29,153 LVT cells (28.4%)
+and no SLVT, against the limits of at most 32% SLVT and at least
 35% RVT.
 Taps, fill and macros are left out of the count.
 
@@ -255,10 +268,9 @@ Open items
   Power.
 * The hold model of ``apb_psel`` is up to 6.1 ps pessimistic, and the cause
   is not traced.
-* The input link and bus-in port paths carry hold buffers that sign-off does
-  not need, set by the flow's global route stage (*Runs*, port hold repair).
-  The interface budgets are met, with +13.7 ps of setup at SS, but these
-  paths have less setup margin than they could. The fix belongs to the next
-  full layout.
+* The input link and bus-in port paths carry 1,069 hold buffers, which
+  sign-off needs: the 5% derates, the hold uncertainty and the library's hold
+  time ask about 45 ps of a port path whose own delay is 21 to 30 ps
+  (*Runs*, gated register-file clocks).
 * The LEF abstract carries no antenna data. ASAP7 has no antenna rules, so
   none were checked.

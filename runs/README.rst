@@ -5,8 +5,9 @@ One row for each run that decided something. Timing is at the slow corner
 (SS) in ``func`` with 5% derates and the setup uncertainty. Placement times
 with ideal clocks and estimated wires. Area is the standard-cell area of the
 scan netlist without the 15 register files (4,213 um2). Hold is at the fast
-corner (FF). Runs 5 to 13 give sign-off's own figures, with its extraction;
-the global-route overflow of run 5 was not kept (n/k).
+corner (FF). Runs 5 to 13 and 15 to 17 give sign-off's own figures, with
+its extraction, and run 14 the flow's own on the routed block before its
+ECO stage failed; the global-route overflow of run 5 was not kept (n/k).
 
 =====  ==========================  ============  ========  ==========  ========  ========  =====  ===========  ==========
 run    record                      stage         WNS ps    TNS ps      hold ps   overflow  DRC    area um2     RTL commit
@@ -24,6 +25,10 @@ run    record                      stage         WNS ps    TNS ps      hold ps  
 11     `whole sign-off`_           DRC only      n/a       n/a         n/a       n/a       0      15,493       5cabcf8
 12     `FIRST_FAULT ECO`_          sign-off      +13.7     0           10.1      n/a       0      15,518       3bdad42
 13     `whole sign-off`_           sign-off      +12.9     0           10.1      3         0      15,493       5cabcf8
+14     `gated macro clocks`_       routed        -55.3     -4,465      -16.8     n/k       n/a    n/k          0a17e58
+15     `gated macro clocks`_       sign-off      +16.9     0           6.0       5         n/a    15,318       0a17e58
+16     `whole sign-off`_           sign-off      +16.9     0           6.0       5         n/a    15,318       0a17e58
+17     `whole sign-off`_           sign-off      +16.9     0           6.0       5         0      15,318       0a17e58
 =====  ==========================  ============  ========  ==========  ========  ========  =====  ===========  ==========
 
 .. _first placement: first_placement.rst
@@ -32,11 +37,16 @@ run    record                      stage         WNS ps    TNS ps      hold ps  
 .. _routed block: routed_block.rst
 .. _whole sign-off: whole_signoff.rst
 .. _FIRST_FAULT ECO: first_fault_eco.rst
+.. _gated macro clocks: gated_macro_clocks.rst
 
 The hold buffers on the input ports of release 1.0 are traced in
-`port hold repair`_.
+`port hold repair`_, and the power by group of release 1.1 and the register
+files' port use are in `power breakdown`_. Runs 14 and 15 were stage runs of
+the flow with sign-off's ``--only`` checks on run 15, and run 16 renewed
+``signoff.csv`` with ``--record``.
 
 .. _port hold repair: port_hold_repair.rst
+.. _power breakdown: power_breakdown.rst
 
 CI on a clean clone
 -------------------

@@ -175,5 +175,30 @@ The run was stopped. Commit ``afd232a`` splits the target into
 sign-off, and ``make signoff-1.1`` ran again in the same clone, pulled to that
 commit, whose other changes since ``e4f3b22`` are documents. It gave SIGNOFF PASS at the release bars with 31 checks (the record check and the 8 planted faults among them), every figure equal to run 12's but the simulation time, and the frozen-list, Vt-mix, clock-report, register-file slack, four-state, wrap, scan-shift, rotation and equivalence checks on the ECO passed. ``runs/excerpts/signoff_run13.txt`` ends with its lines.
 
+Run 16, record of the release 1.2 layout
+----------------------------------------
+
+Sign-off's size, placement, routing, slack, power, sdc, constrained and
+exceptions checks ran with ``--record`` on the working build of run 15
+(commit ``07d510b``), which renewed the 13 figures of ``mmse`` in
+``signoff.csv``: 106.4 mW, setup +16.9 ps, hold +6.0 ps, 15,318 um2, 89,756
+synthesized cells, 978,390 um of wire and 69,000 timed endpoints, 684 of
+them excepted. Every check it ran passed.
+
+Run 17, clean clone of the release 1.2 design commit
+----------------------------------------------------
+
+``make signoff`` ran once, without a break, on a fresh clone of commit
+``ae03788`` with an empty build folder and an empty ``HOME``. It rebuilt the
+design from synthesis and the placement of release 1.1 from commit
+``afd232a`` as the frozen start. The final DEF equals run 15's. Sign-off
+gave SIGNOFF PASS with ``--release``: 31 checks passed (the goals, frozen,
+record and the 9 planted faults among them) and antenna, rebuilt and levels
+had nothing to judge. The Vt mix, clock report, register-file slack,
+four-state, scan-shift, rotation, wrap and equivalence checks passed after
+it (``runs/excerpts/signoff_run17.txt``). ``make signoff`` took 67 min 23 s. ``make handoff`` then built the 19
+views on the same clone in 12 min 37 s, with 20 of 20 read-backs passing and
+a manifest that names ``ae03788`` with no uncommitted change.
+
 Not run in runs 5 to 10: antenna rules (the kit has none), and the fault and
 level checks, for which the configuration listed nothing.
