@@ -556,7 +556,7 @@ H1 to H5 are the findings.
      - With one design at HEAD, CI runs one layout and one proof. Its time
        is recorded in *Runs*, section CI on a clean clone.
      - ``.ci/run`` on a clean clone of the landing
-     - closed when the CI row of the landing is under 45 minutes
+     - closed, 30 min 6 s on a clean clone of ``9e258e1``
    * - H4
      - The 1.1 hand-off manifest names a commit with uncommitted changes.
      - low

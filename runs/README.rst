@@ -57,6 +57,7 @@ the last run first.
 =========  ===========  ============  ==========================  =================================
 commit     wall time    CPUs          equivalence job             result
 =========  ===========  ============  ==========================  =================================
+9e258e1    30 min 6 s   0 to 14       equal, 4 s and 349 s        pass, alone on the machine
 6150212    54 min 44 s  0 to 14       equal, 8 s and 727 s; ECO   pass, beside runs 12 and 13
                                       6 s and 871 s
 b6bd174    46 min 18 s  9 to 14       equal, 5 s and 646 s        pass, beside run 9 on CPUs 0 to 8
