@@ -81,8 +81,8 @@ puts "Clock tree: [llength $leaf_drivers] leaf buffers on the free-running clk t
 # Each macro gets a clock buffer of its own that drives its two gates, so
 # that a tree net carries one short branch for each macro it clocks. Buffer
 # and gates stand just outside the macro's halo beside the clock pins. The
-# gates are sized up, since a clock pin takes 25 fF. They first take their
-# clock from the net that feeds the leaf buffer nearest the pins.
+# gates are sized up, since a clock pin takes 25 fF. The buffer first takes
+# its clock from the net that feeds the leaf buffer nearest the pins.
 set buffer_master [$db findMaster $clock_macro_buffer]
 set gate_master [$db findMaster $clock_macro_gate]
 set halo [expr {round($macro_halo * $dbu)}]

@@ -5,7 +5,6 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 rtl_dir=${1:-$root/rtl}
 work=${ROTATION_WORK:-$root/build/rotation}
-cell_models=${FLOW_HOME:-/nonexistent}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 lanes=8
 
 fail() {
@@ -14,16 +13,8 @@ fail() {
 }
 
 # Inputs
-[ -f "$cell_models" ] || fail "no clock-gate cell model at $cell_models (is FLOW_HOME set?)"
-mapfile -t rtl_files < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$root/design.json") ||
-    fail "cannot read the RTL list of design.json"
-[ "${#rtl_files[@]}" -gt 0 ] || fail "design.json lists no RTL"
-sources=()
-for file in "${rtl_files[@]}"; do
-    source_file=$rtl_dir/${file#rtl/}
-    [ -f "$source_file" ] || fail "no $source_file"
-    sources+=("$source_file")
-done
+[ -f "$root/tests/rtl_sources.sh" ] || fail "no $root/tests/rtl_sources.sh"
+source "$root/tests/rtl_sources.sh"
 for file in sim/fakeregfile_128x64.sv tb/mmse_tb.sv tests/rotation/rotation_probe.sv tests/cases/random.in.hex; do
     [ -f "$root/$file" ] || fail "no $root/$file"
 done
