@@ -100,7 +100,8 @@ Open items
 * The aim of at most 300 hold buffers on input-port paths was missed in
   three attempts (best: 1,069 in run 15). The rest is needed at sign-off,
   where a port path must cover about 45 ps of hold with 21 to 30 ps of its
-  own delay (*Runs*, gated register-file clocks).
+  own delay (*Runs*, gated register-file clocks). It stands in
+  ``signoff/pending`` as a row of the project's own.
 * Sign-off's power counts the register files twice, as in 1.1.
 * Mutant survivors are listed in the README, with what a better test would
   drive. The bench is locked for this release.

@@ -138,7 +138,9 @@ Open:
   30 ps of the clock report. What remains is needed: a port's hold check asks
   about 45 ps of a path whose own delay is 21 ps on `bus_in` and 30 ps on
   `in_data` (`runs/gated_macro_clocks.rst`). The total of 1,840 meets its aim
-  of 2,500.
+  of 2,500. The miss stands in `signoff/pending` under a key of the
+  project's own, since no sign-off check measures it; the row was added after
+  run 17.
 * Mutant survivors of the sign-off draw, within the bars:
   - The test enable of a register-file clock gate stuck at 1 changes only
     power. The bench cannot see inside the block, but the rotation check
@@ -220,7 +222,7 @@ bench`, `make handoff` and the other targets run one step.
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/`, `scripts/` | layout and hand-off scripts and the project's own checks |
 | `tools/` | synthesis script, tool command lines and versions |
-| `signoff/` | sign-off configuration and the locked limits |
+| `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `runs/` | run table, records and report excerpts |
 
 ## Tools
