@@ -253,6 +253,25 @@ In shift their clock gates are open, so both clock pins of every macro see
 every shift edge and the macros are written wherever the shifted state
 leaves an enable high. Their content is undefined after shift.
 
+Spare cells
+-----------
+
+From release 1.3 the block carries groups of spare cells for metal-only
+fixes after tape-out, as *Markermeer-MMSE specification*, section Spare
+cells, plans them. Each group holds two NAND2, two NOR2, an AOI21, an OAI21,
+an AOI22, an XOR2, an AO22, a scan flop, two inverters, a BUFx4, a TIEHI
+and its own TIELO, which ties every input but the flop's clock. The groups stand on a
+grid over every floorplan column, twice as dense in the control regions, and
+no standard cell is more than 25 um from a spare of each kind. Spare cells
+are named ``spare_gNNN_ROLE``. They sit inside the block's outline, so the
+SoC's abstract (pins, outline and obstructions) does not change.
+
+The spare flops hang on leaf nets of the clock tree, on ``clk`` or, near
+the APB registers, on ``apb_clk``. They are on no scan chain, and their
+``D``, ``SI`` and ``SE`` are tied low. A metal fix that uses spares changes
+wires and vias from M1 to M7 only, and is delivered as a new GDS, netlist,
+SPEF and timing models with the same LEF.
+
 Threshold flavours
 ------------------
 

@@ -556,3 +556,163 @@ synchronizer's first stage. The clock gates' test enable is ``scan_en``.
 ``scan_mode`` holds both synchronized resets inactive, so each domain's reset
 is tested through the scan chains and the raw reset ports reach nothing but
 the synchronizer flops.
+
+Spare cells
+-----------
+
+From release 1.3 the layout carries spare cells, so that a late logic fix can
+be made in the metal and via layers alone once the base layers are frozen.
+The clock tree stage adds them once the tree and its repair stand, and
+legalization then moves only the cells that a group lands on, so the logic
+and the tree keep the places that they have without spares. The RTL and the
+synthesized netlist do not contain the spares, so coverage and mutants are
+unchanged, and the routed netlist holds them beside the logic. Every spare
+is placed FIRM and is ``dont_touch``, so later stages neither move nor
+resize them.
+
+Group
+~~~~~
+
+Every group holds the same fifteen cells (1.71 um2):
+
+===========  ======================  ====  ==============================================
+role         cell                    Vt    use in a fix
+===========  ======================  ====  ==============================================
+``nand2_0``  ``NAND2x1``             RVT   decode and enable terms
+``nand2_1``  ``NAND2x1``             LVT   the same on a path with less slack
+``nor2_0``   ``NOR2x1``              RVT   decode and enable terms
+``nor2_1``   ``NOR2x1``              LVT   the same on a path with less slack
+``aoi21``    ``AOI21x1``             RVT   an enable or a clear merged into a term
+``oai21``    ``OAI21x1``             RVT   the same with the other polarity
+``aoi22``    ``AOI22x1``             RVT   a two-way select or a wider decode
+``xor2``     ``XOR2x1``              LVT   a datapath bit: an inversion, a parity or a compare
+``ao22``     ``AO22x1``              LVT   a multiplexer bit, with ``inv_0`` on the select
+``flop``     ``SDFHx1``              RVT   a register bit, on the clock tree
+``inv_0``    ``INVx2``               RVT   polarity, a select, or delay for hold
+``inv_1``    ``INVx2``               LVT   polarity on a path with less slack
+``buf``      ``BUFx4``               LVT   drive on a long fix wire, or delay for hold
+``tiehi``    ``TIEHIx1``             RVT   a constant 1 for a fix
+``tielo``    ``TIELOx1``             RVT   ties every input of the group
+===========  ======================  ====  ==============================================
+
+The kit has no two-input multiplexer, so ``ao22`` and an inverter stand in.
+The flavour of a cell cannot change in metal, so the datapath cells and one
+of each gate are LVT for fixes on the lanes, whose worst paths have less than
+20 ps at SS. The Vt mix moves by less than 0.1 point.
+
+Every input of a group's cells, the flop's clock aside, is tied to that
+group's own ``TIELOx1``, and every output is left open. A fix cuts the tie
+wire at the cells that it uses and leaves the rest of the group tied, and no
+other group and no signal net changes. The spares are named
+``spare_gNNN_ROLE`` and their tie net ``spare_gNNN_tie``, so that checks and
+the metal fix find them by name.
+
+Spare flops
+~~~~~~~~~~~
+
+The spare flop is the design's own scan flop, with ``QN`` only. Its clock
+pin is on the clock tree, since a fix that had to bring a clock to a tied
+flop would add a new branch, with skew that nobody balanced. It joins the
+built tree on the leaf net whose buffer is nearest, so the tree builder
+balances only the registers that carry data, and the spare flop is clocked
+within a few picoseconds of the registers of its leaf. Groups near the APB
+registers take ``apb_clk`` and all others the free-running ``clk``.
+``D``, ``SI`` and ``SE`` are tied low, so the flop holds 0 (``QN`` at 1)
+after the first edge in either mode, and it has no reset pin. A fix that
+needs a reset value gates ``D`` with the synchronized reset through the
+group's ``aoi21`` or ``nor2``. A lane register behind its clock gate cannot
+be extended by a spare flop, which is on the free-running clock, without a
+hold loop through ``ao22`` on its ``D``. That costs two gate levels, more
+than a lane path has, so a new lane state bit needs a new base.
+
+The spare flops are on no scan chain. They observe and control nothing, and
+linking them would change the chains' lengths and order. A fix that uses one
+links it at the end of a chain of its own clock (chain 7 for ``apb_clk``),
+with ``SE`` on ``scan_en``, or lists it as unscanned, and the scan-shift run
+is redone. The scan-shift check of 1.3 therefore sees the same eight chains,
+and 106 scan flops off the chains, all spares. The clock report and
+sign-off's clock figures count the spare flops among their clock's
+registers. Power sees their clock pins switch at every edge, about 1 uW a
+flop at TT, and no other switching, since each tie is constant.
+
+Placement
+~~~~~~~~~
+
+Groups stand on a grid that covers every floorplan column, and more densely
+in the control regions. The placement stage lays the grid out from the
+database while the floorplan's column regions still stand, and keeps it on
+the block for the clock tree stage.
+
+* Columns. The slice columns and the east band are the placement regions of
+  the floorplan. The west band, the factor column and the corridor lie
+  between them. In a column with a macro stack, the stack and its halo are
+  taken off, and the free part gets one x position for every started 16 um
+  of width, at the middle of equal parts: two in each slice and one in every
+  other column, twelve in all.
+* Rows. Eight rows of groups at a pitch of 1/8 of the core height
+  (19.17 um), halfway between the core's edges and each other.
+* Control regions. The middle half (in x and in y) of the placed cells of
+  ``u_sequencer``, of ``u_apb_regs`` with the reset synchronizers, of
+  ``u_in_link`` and of ``u_wt_link``, and the whole factor column. Inside
+  each, a group also stands halfway between two grid rows at every x
+  position of the grid, and a region with no x position of the grid gets one
+  at its middle, so the grid there is twice as dense.
+
+Each group takes two adjacent rows, about 3.6 um long, at the free place
+nearest its grid point, clear of taps and macro halos. That gives 96 groups
+on the grid and, with the placement of 1.2, 10 more in the control regions.
+
+No standard cell lies more than 25 um (Manhattan, from the cell's origin to
+the spare's) from a spare cell of every role. Most of that bound is the 24.8
+um between the x positions on either side of a slice's macro stack, half of
+which a cell above or below the stack sees, plus half a grid row (9.6 um)
+and the length of a group. The check of the layout measures it for every
+cell and role.
+
+What a fix at that distance costs at SS follows from the kit's timing and
+the wire's 0.17 fF/um. A spare ``NAND2x1`` 25 um away takes about 50 ps
+(about 40 ps in LVT) with 4.3 fF of wire on its output, and the gate that
+now drives the 25 um wire to it loses about 26 ps, so a one-gate change at
+the bound costs 66 to 76 ps, and about 30 ps when the group is 5 um away.
+That fits the register-file gate enables (+100 ps) and every path with more
+slack than that. It does not fit a path into a register file or from an
+input port, whose slack is a few tens of picoseconds, nor a lane path, which
+even the LVT ``xor2`` 5 um away would miss. Such a fix must move the change
+off the worst path or wait for a new base. APB paths run at 10 ns.
+
+Budget
+~~~~~~
+
+The spares may take at most 300 um2 of cell area, 2% of release 1.2's
+15,318 um2. 106 groups take 181 um2 and 1,590 cells, which adds 0.6 points
+to the core's utilization.
+
+Planned use
+~~~~~~~~~~~
+
+The first planned fix is the read-only register at 0x024 (word 9), which
+gives the release number. ``apb_prdata`` is decoded in the access phase with
+no register, so the fix lies on the port-to-port arc from ``apb_paddr`` to
+``apb_prdata``, which has 2 ns between the 4 ns budgets at either end. It
+needs the decode of ``apb_paddr[11:2]`` equal to 9 (four ``nor2`` on the
+zero bits, three ``nand2`` and two more ``nor2`` with an ``inv`` to combine
+them with bits 5 and 2), a ``nand2`` of that decode with the read strobe, an
+``inv`` and a ``nand2`` for every bit of the value that is 1, and an
+``aoi21`` with an ``inv`` that clears ``apb_pslverr`` at that address for
+reads and writes, from the access strobe. For a value with two bits at 1
+that is 17 cells, or about 20 if the strobes must be rebuilt from the APB
+ports, from the three or four groups within 20 um of the APB registers. The
+new gates add about 0.5 ns to the arc at SS and only add delay to its hold.
+
+Other late fixes that a block like this usually needs are a changed decode
+or enable term in the sequencer, the factor column or a link (control
+regions, twice the grid density), an inverted or re-selected datapath bit
+(``xor2``, ``ao22``), one more state bit outside the lanes (``flop``), and
+drive or hold repair on a fix wire (``buf``, ``inv``).
+
+A metal fix changes wires and vias from M1 to M7 and no cell, fill or tap.
+Its own sign-off configuration keeps ``base_layers`` against this release's
+layout, so that the base layers are checked unchanged, and its equivalence
+compares the fixed netlist with the patched RTL. The used spares are renamed
+in the fixed netlist, so that only unused spares stay outside the
+comparison. M8 and M9 belong to the SoC.
