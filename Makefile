@@ -11,7 +11,7 @@ include flow/handoff.mk
 include flow/frozen_start.mk
 
 .PHONY: ci ci-rtl ci-layout model cases bench function xprop rotation wrap power-use power-groups hold-buffers early routed scan equiv vt-mix clock-report signoff \
-	floorplan-picture timing-excerpt check-floorplan macro-slack equiv-routed
+	floorplan-picture timing-excerpt check-floorplan check-spares plant-extra-hold-buffers macro-slack equiv-routed
 
 # What CI runs on every landing: the model, then the checks on the RTL on
 # CPUs 8 to 14 beside the layout on CPUs 0 to 7, then equivalence
@@ -23,7 +23,7 @@ ci-rtl:
 	taskset -c 8-14 $(MAKE) --no-print-directory function xprop rotation wrap
 
 ci-layout:
-	taskset -c 0-7 $(MAKE) --no-print-directory place early routed scan
+	taskset -c 0-7 $(MAKE) --no-print-directory place early routed scan check-spares
 
 # Reference model self-test and the bench vectors it writes
 model:
@@ -61,10 +61,13 @@ power-use:
 power-groups:
 	python3 scripts/power_groups.py $(BUILD)/signoff/mmse --limits signoff/mmse.limits.toml
 
-# Hold buffers of the final layout, in all and on the input ports' paths
+# Hold buffers of the final layout, in all and on the input ports' paths,
+# against the aims of the release
+HOLD_BUFFER_AIMS := 2000 1100
+
 hold-buffers: finish
-	MMSE_STAGE=final $(call layout_step,scripts/hold_buffers.tcl) > $(LOGS)/hold_buffers.log 2>&1 \
-		|| (tail -5 $(LOGS)/hold_buffers.log; exit 1)
+	MMSE_STAGE=final MMSE_HOLD_BUFFER_AIMS="$(HOLD_BUFFER_AIMS)" $(call layout_step,scripts/hold_buffers.tcl) > $(LOGS)/hold_buffers.log 2>&1 \
+		|| (grep "^Hold buffers" $(LOGS)/hold_buffers.log || tail -5 $(LOGS)/hold_buffers.log; exit 1)
 	@grep "^Hold buffers" $(LOGS)/hold_buffers.log
 
 # Constraints and taps of the placed design
@@ -87,6 +90,16 @@ check-floorplan: place
 	python3 scripts/check_floorplan.py $(MMSE_BUILD)/floorplan.def $(MMSE_BUILD)/place.def > $(REPORTS)/check_floorplan.rpt \
 		|| (grep -v "^ok" $(REPORTS)/check_floorplan.rpt; exit 1)
 	@tail -1 $(REPORTS)/check_floorplan.rpt
+
+# Spare groups of the final layout against their plan
+check-spares: finish
+	python3 scripts/check_spares.py $(MMSE_BUILD)/floorplan.def $(MMSE_BUILD)/final.def > $(REPORTS)/check_spares.rpt \
+		|| (grep -v "^ok" $(REPORTS)/check_spares.rpt; exit 1)
+	@tail -1 $(REPORTS)/check_spares.rpt
+
+# Planted fault of make hold-buffers, for sign-off's fault check
+plant-extra-hold-buffers:
+	$(call layout_step,tests/faults/extra_hold_buffers.tcl)
 
 vt-mix: finish
 	python3 scripts/vt_mix.py $(MMSE_BUILD)/final.def $(MMSE_BUILD)/reports/vt_mix.rpt
@@ -129,7 +142,7 @@ timing-excerpt:
 signoff: finish frozen-start
 	@status=0; \
 	$(SIGNOFF) --release --out $(BUILD)/signoff/mmse || status=1; \
-	$(MAKE) -k --no-print-directory vt-mix clock-report macro-slack xprop scan rotation wrap equiv || status=1; \
+	$(MAKE) -k --no-print-directory vt-mix clock-report macro-slack hold-buffers check-spares xprop scan rotation wrap equiv || status=1; \
 	exit $$status
 
 # Routed netlist against the RTL, through the synthesized netlist, and the

@@ -226,6 +226,14 @@ repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 detailed_placement
 check_placement
 
+# Spare cells
+# The groups go in once the tree and its repair stand, and legalization then
+# moves only the cells that they land on, so the logic and the tree keep the
+# places that they have without spares.
+source flow/spares.tcl
+detailed_placement
+check_placement
+
 # Results
 estimate_parasitics -placement
 report_clock_skew

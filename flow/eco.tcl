@@ -102,6 +102,21 @@ sta::redirect_string_begin
 report_check_types -max_slew -violators
 set slew_report [sta::redirect_string_end]
 
+# A gate or flop becomes the strongest cell of its own function and flavour.
+proc strongest_twin {master} {
+    if {![regexp {^([A-Z0-9]+)x(\d+)_ASAP7_75t_(R|L|SL)$} $master -> stem drive flavour]} { return "" }
+    set best ""
+    foreach library [[ord::get_db] getLibs] {
+        foreach candidate [$library getMasters] {
+            if {[regexp "^${stem}x(\\d+)_ASAP7_75t_${flavour}\$" [$candidate getName] -> strength] && $strength > $drive} {
+                set drive $strength
+                set best [$candidate getName]
+            }
+        }
+    }
+    return $best
+}
+
 set drivers {}
 foreach line [split $slew_report "\n"] {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
@@ -115,11 +130,15 @@ set before [cell_states]
 global_route -start_incremental
 set upsized 0
 dict for {inst master} $drivers {
-    if {![regexp {^BUFx\d+f?_ASAP7_75t_(R|L|SL)$} $master -> flavour]} {
-        puts "Slew: driver $inst ($master) is no buffer and stays"
+    if {[regexp {^BUFx\d+f?_ASAP7_75t_(R|L|SL)$} $master -> flavour]} {
+        set strongest BUFx12f_ASAP7_75t_$flavour
+    } else {
+        set strongest [strongest_twin $master]
+    }
+    if {$strongest eq ""} {
+        puts "Slew: driver $inst ($master) has no stronger twin and stays"
         continue
     }
-    set strongest BUFx12f_ASAP7_75t_$flavour
     if {$master ne $strongest} {
         replace_cell $inst $strongest
         puts "Slew: $inst $master -> $strongest"
@@ -134,6 +153,25 @@ global_route -end_incremental
 set route_report eco_slew
 source flow/detailed_route.tcl
 puts "Antenna violations: [check_antennas -report_file $build_dir/reports/eco_slew_antenna.rpt]"
+
+# Hold after the slew repair
+# A stronger flop launches earlier, and its net's new route is shorter, so
+# hold is repaired once more on the routes that the slew repair made.
+extract_parasitics -ext_model_file $rc_rules
+write_spef $build_dir/eco.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/eco.spef
+}
+set before [cell_states]
+global_route -start_incremental
+repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
+detailed_placement
+check_placement
+clear_changed_wires $before
+global_route -end_incremental
+set route_report eco_hold
+source flow/detailed_route.tcl
+puts "Antenna violations: [check_antennas -report_file $build_dir/reports/eco_hold_antenna.rpt]"
 
 # Results
 write_db $build_dir/eco.odb

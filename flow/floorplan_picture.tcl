@@ -57,6 +57,7 @@ foreach {stage pattern label} $stages {
 
 # Cells
 set macros 0
+set spare_groups {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
@@ -65,6 +66,10 @@ foreach inst [$block getInsts] {
     }
     if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
     set name [string map {\\ ""} [$inst getName]]
+    if {[string match spare_g*_tielo $name]} {
+        set box [$inst getBBox]
+        lappend spare_groups [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}]]
+    }
     set column [column_of $name]
     lappend cells($column) [$inst getName]
     if {$column eq "top"} continue
@@ -86,6 +91,7 @@ foreach {column group colour label text} $columns {
 foreach {stage pattern label} $stages {
     puts [format "  %-8s %6d cells (%s)" $stage [llength $stage_x($stage)] $pattern]
 }
+puts [format "  spares   %6d groups" [llength $spare_groups]]
 if {$macros != 15} {
     error "$macros macros, not 15"
 }
@@ -135,6 +141,9 @@ foreach {stage pattern label} $stages {
                        [expr {([tcl::mathfunc::min {*}$stage_y($stage)] + [tcl::mathfunc::max {*}$stage_y($stage)]) / 2}]]
     lappend view [list add_label -size $font_size -position $position -anchor "left center" -color white $label]
 }
+foreach spot $spare_groups {
+    lappend view [list add_label -size $font_size -position $spot -anchor center -color white "+"]
+}
 
 # Legend
 set legend [list]
@@ -145,6 +154,7 @@ lappend legend #8a8a8c "\u25a1" "other cells and buffers"
 lappend legend white "\u25a1" "register-file macro"
 lappend legend #505050 "\u25a0" "bus stage region"
 lappend legend white "\u25bc" "clock pin"
+lappend legend white "+" "spare cell group"
 set legend_x [expr {$die_right + 4}]
 set legend_y [expr {$die_top - 4}]
 foreach {colour mark text} $legend {

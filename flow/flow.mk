@@ -14,7 +14,7 @@ chain_hash = $(firstword $(shell echo '$(1) $(call content_hash,$(2))' | sha256s
 SYNTH_INPUTS := $(MMSE_RTL) tools/synth.tcl tools/tools.mk constraints/func.sdc
 FLOORPLAN_INPUTS := flow/settings.tcl flow/libraries.tcl flow/floorplan.tcl flow/macros.tcl \
 	flow/grid.tcl flow/pins.tcl flow/scan_swap.tcl constraints/flow.sdc constraints/func.sdc tools/tools.mk
-PLACE_INPUTS := flow/settings.tcl flow/libraries.tcl flow/place.tcl flow/frozen_pins.txt flow/scan_stitch.tcl \
+PLACE_INPUTS := flow/settings.tcl flow/libraries.tcl flow/place.tcl flow/frozen_pins.txt flow/scan_stitch.tcl flow/spare_sites.tcl \
 	flow/report_timing.tcl constraints/flow.sdc constraints/func.sdc constraints/shift.sdc \
 	scripts/check_floorplan.py tools/tools.mk
 

@@ -79,6 +79,8 @@ detailed_placement
 optimize_mirroring
 check_placement
 
+source flow/spare_sites.tcl
+
 # Column regions
 # They only steer placement. Clock tree buffers and later repairs join no
 # region and would find rows only outside all of them, so the column regions

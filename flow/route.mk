@@ -8,7 +8,7 @@ include tools/route_tools.mk
 
 ROUTE_COMMON := flow/settings.tcl flow/route_settings.tcl flow/corners.tcl flow/stage_timing.tcl \
 	constraints/flow.sdc constraints/func.sdc constraints/shift.sdc tools/tools.mk tools/route_tools.mk
-CTS_INPUTS := $(ROUTE_COMMON) flow/cts.tcl scripts/clock_report.tcl
+CTS_INPUTS := $(ROUTE_COMMON) flow/cts.tcl flow/spares.tcl scripts/clock_report.tcl
 GLOBAL_ROUTE_INPUTS := $(ROUTE_COMMON) flow/global_route.tcl flow/picture.tcl
 ROUTE_INPUTS := $(ROUTE_COMMON) flow/route.tcl flow/detailed_route.tcl
 ECO_INPUTS := $(ROUTE_COMMON) flow/eco.tcl flow/detailed_route.tcl

@@ -37,9 +37,9 @@ set detailed_route_layers {M2 M7}
 set detailed_route_calls 6
 
 # Repair on the routed database
-# Sign-off extracts afresh, so the routed database keeps a little setup slack
-# in hand.
-set eco_setup_margin 10
+# Sign-off extracts afresh, so the routed database keeps setup slack in hand,
+# above the release's goal of +13.7 ps at sign-off.
+set eco_setup_margin 20
 set eco_hold_margin 5
 # Sign-off read a slew of 327 ps against the limit of 320 on one gate input
 # where the flow's own extraction saw none over, so slew and load are

@@ -283,8 +283,9 @@ def check_scan(placed):
         if cells:
             check("first_stage" not in cells[0], f"chain {chain} does not end on a synchronizer's first stage")
         seen.update(cells)
-    scan_flops = {name for name, master in flops.items() if master.startswith("SDF")}
-    check(seen == scan_flops, f"every scan flop in one chain ({len(seen)} of {len(scan_flops)})")
+    # Spare flops stay off the chains until a fix uses them.
+    scan_flops = {name for name, master in flops.items() if master.startswith("SDF") and not name.startswith("spare_")}
+    check(seen == scan_flops, f"every scan flop in one chain ({len(seen)} of {len(scan_flops)}), spare flops aside")
 
 
 def main():

@@ -162,3 +162,18 @@ puts [format "Hold buffers: %s (%s): all %d; input-port cones %d (in_data %d, bu
     $stage $parasitics [dict size $hold_cells] \
     [count $cone all] [count $cone in_data] [count $cone bus_in] [count $cone other] \
     [dict get $paths all] [count $path all] [count $path in_data] [count $path bus_in] [count $path other]]
+
+# Aims
+# MMSE_HOLD_BUFFER_AIMS gives the most hold buffers in all and in the input
+# ports' cones.
+if {[info exists env(MMSE_HOLD_BUFFER_AIMS)]} {
+    lassign $env(MMSE_HOLD_BUFFER_AIMS) all_aim port_aim
+    if {![string is integer -strict $all_aim] || ![string is integer -strict $port_aim]} {
+        fail "MMSE_HOLD_BUFFER_AIMS is not two counts"
+    }
+    set all [dict size $hold_cells]
+    set port [count $cone all]
+    set verdict [expr {$all <= $all_aim && $port <= $port_aim ? "PASS" : "FAIL"}]
+    puts "Hold buffers: $verdict: $all in all (aim $all_aim), $port on input-port paths (aim $port_aim)"
+    if {$verdict eq "FAIL"} { exit 1 }
+}

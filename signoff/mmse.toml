@@ -6,24 +6,25 @@ synth = "build/mmse/synth.v"
 def = "build/mmse/final.def"
 gds = "build/mmse/final.gds"
 
-# Release 1.2 is a new layout of the 1.1 design behind the abstract of 1.1,
-# whose ports, pins and outline the placement stage of 1.1 fixed. make
-# frozen-start rebuilds that stage from the 1.1 design commit.
+# Release 1.3 is a new layout of the 1.2 design with spare cells, behind the
+# abstract of 1.2. make frozen-start rebuilds the final layout of 1.2 from its
+# design commit. logic is not kept: against 1.2's routed netlist it reported
+# 13,995 changes on a new layout of the same netlist (run 21, runs/spare_cells.rst),
+# so equivalence with the RTL proves the function instead.
 [frozen]
-start = "build/release_1.1/source/build/mmse/place.def"
+start = "build/release_1.2/source/build/mmse/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
-# Goals of release 1.2
-# Release 1.1 gave 188.6 mW, 15,518 um2 and +13.7 ps of setup at SS. The power
-# goal rests on the register files' port use in the workload
-# (runs/power_breakdown.rst), and like the figure it is an estimate.
+# Goals of release 1.3
+# Release 1.2 gave 106.4 mW (an estimate, as is this goal), 15,318 um2 and
+# +16.9 ps of setup at SS. The spares may add at most 300 um2.
 [[goal]]
 figure = "power_mw"
-max = 115
+max = 107.5
 
 [[goal]]
 figure = "cell_area_um2"
-max = 15400
+max = 15650
 
 [[goal]]
 figure = "setup_slack_ns"
@@ -91,3 +92,24 @@ name = "macro_gate_always_on"
 patch = "tests/faults/macro_gate_always_on.patch"
 command = "make rotation"
 says = "macro clock ran while idle"
+
+[[fault]]
+name = "spare_group_removed"
+build = "python3 tests/faults/spare_group_removed.py"
+needs = ["build/mmse/floorplan.def", "build/mmse/final.def"]
+command = "make check-spares"
+says = "no complete spare group within"
+
+[[fault]]
+name = "spare_shared_tie"
+build = "python3 tests/faults/spare_shared_tie.py"
+needs = ["build/mmse/floorplan.def", "build/mmse/final.def"]
+command = "make check-spares"
+says = "outside its group"
+
+[[fault]]
+name = "extra_hold_buffers"
+build = "make --no-print-directory plant-extra-hold-buffers"
+needs = ["build/mmse/final.odb", "build/mmse/final.spef"]
+command = "make hold-buffers"
+says = "Hold buffers: FAIL"
