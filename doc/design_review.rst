@@ -571,3 +571,220 @@ H1 to H5 are the findings.
        with the test that each needs.
      - the next change that opens the bench
      - open, by decision
+
+Review of release 1.2
+---------------------
+
+Release 1.2 as handed off was read against the requirements once more. Rows
+I1 to I5 are the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 29 20 8
+
+   * - row
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run that covers it
+     - status
+   * - I1
+     - ``signoff/pending`` listed the project's own miss under
+       ``hold-buffers:input-ports``, but an own row takes a key without a
+       colon.
+     - low
+     - The aim of 1.3 (at most 1,100 hold buffers on input-port paths)
+       rests on the cause found in 1.2, and 1.3 meets it, so the row left and
+       the file with it.
+     - ``make hold-buffers``, which now fails above its aims
+     - closed, run 21: 1,070
+   * - I2
+     - The own row was added after run 17, so no whole sign-off ran with it.
+     - low
+     - The row left with I1 before the release run of 1.3, so no release
+       run has had an own row, and what ``--release`` does with one is
+       untried.
+     - none
+     - open, untried
+   * - I3
+     - The comparison of the hand-off timing models with the flat block was
+       not repeated on 1.2.
+     - low
+     - Repeated on the views of 1.3.
+     - ``make handoff`` after run 22 (*Runs*, port arcs of the hand-off
+       models)
+     - closed, run 22: every arc within 1.1 ps but the hold of
+       ``apb_psel`` (2.7 to 5.9 ps pessimistic)
+   * - I4
+     - The README said that ``solve_read_here`` stuck at 0 should be seen by
+       the bench, with no run behind it.
+     - low
+     - The mutant was planted in a copy of the RTL, and all 12 bench runs
+       failed, each with the first weight of the first subband checked all
+       zeros. It is no longer listed as a survivor.
+     - ``signoff run --only design,bench`` on the copy (351 s)
+     - closed
+   * - I5
+     - ``runs/signoff.csv`` keeps rows of the 1.1 ECO configuration, which is
+       no longer at HEAD, with nothing to say so.
+     - low
+     - *Runs* now says which release each group of rows belongs to.
+     - statement
+     - closed
+
+Release 1.3: spare cells
+------------------------
+
+Spare cells change the physical architecture, so the spare plan
+(*Markermeer-MMSE specification*, section Spare cells, in its first form)
+was reviewed from the requirements, the specification and the plan alone,
+before the layout was judged. The reviewer worked through the 0x024
+register, a one-gate fix in the sequencer and in a lane, a tie shared by
+mistake, the spare flops in shift and at reset, and their cost. Rows J1 to
+J14 are the findings. The delay figures in the rows come from the kit's
+Liberty tables with the plan's wire capacitance, without wire resistance.
+No fix was tried on a layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 29 20 8
+
+   * - row
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run that covers it
+     - status
+   * - J1
+     - A one-gate fix on a lane path cannot close. An RVT ``XOR2x1`` 25 um
+       away costs about 60 ps at SS and the gate driving the new wire about
+       29 ps more, against lane slack below 20 ps.
+     - high
+     - ``xor2`` and ``ao22`` are now LVT. Even so no lane path with its
+       present slack takes a gate in metal, and SLVT spares would not change
+       that, so the specification says that such a fix must leave the
+       worst path or wait for a new base.
+     - statement in the specification, section Spare cells
+     - closed, by statement
+   * - J2
+     - The plan's delay figures were too low: a spare ``NAND2x1`` takes
+       about 50 ps at SS, and the driver of the new wire loses about 26 ps,
+       so a one-gate change at the bound costs 66 to 76 ps. That misses
+       register-file input and port paths.
+     - high
+     - The specification now gives these figures and names the paths that
+       a metal fix cannot reach.
+     - statement; no metal fix was tried on the layout
+     - closed, by statement
+   * - J3
+     - Equivalence of the routed netlist sees the spare cells. If they are
+       left out by name, a spare that a later fix uses drops out too, and a
+       wrong fix would pass.
+     - high
+     - A metal fix renames the spares that it uses in its netlist, so only
+       unused spares stay outside the comparison, and its equivalence runs
+       against the patched RTL.
+     - sign-off's equiv and rtl checks and ``make equiv`` on the routed
+       netlist of 1.3
+     - closed, runs 20 and 21: all pass with no entry for the spares
+   * - J4
+     - The 0x024 register is known before the base layers freeze, yet it is
+       built from spares, and it takes every NAND2 and NOR2 of the three
+       groups nearest the APB registers.
+     - high
+     - No change: the RTL and the testbench stay as they are in release 1.3,
+       and the register is the planned metal-only change of the next
+       release, which proves the spares. Further APB fixes take groups one
+       grid row further along the west band.
+     - the metal fix of the next release
+     - open, by decision
+   * - J5
+     - The plan did not say how ``apb_prdata`` is made. It is decoded in the
+       access phase with no register, so the fix lies on the 2 ns arc from
+       ``apb_paddr`` to ``apb_prdata``, not a 10 ns path, and the timing
+       models change.
+     - medium
+     - The specification names the arc and the added delay (about 0.5 ns).
+       The fix delivers new timing models.
+     - statement; the fix's own sign-off
+     - closed, by statement
+   * - J6
+     - An ``apb_pslverr`` clear built from the read strobe would leave a
+       write to 0x024 with an error, and a rebuilt strobe must match the
+       patched RTL exactly.
+     - medium
+     - The clear is taken from the access strobe for reads and writes, and
+       the specification counts up to 20 cells with rebuilt strobes.
+     - statement; the fix's equivalence against the patched RTL
+     - closed, by statement
+   * - J7
+     - The distance bound of 25 um did not follow from the plan's own
+       figures above and below a macro stack (12.4 + 9.6 + 3.5 = 25.5 um).
+     - medium
+     - The bound is measured for every cell and role by the spare check of
+       the layout, which fails above 25 um.
+     - ``make check-spares``
+     - closed, run 21: at most 21.9 um
+   * - J8
+     - Spare insertion and scan stitching both ran after global placement,
+       so a stitcher could take the spare flops, and a full-scan count sees
+       106 flops off the chains.
+     - medium
+     - The spares go in at the clock tree stage, after stitching. The
+       floorplan check counts every scan flop but the spares on a chain, and
+       the specification says how a fix links a used spare flop.
+     - ``make check-floorplan``, ``make scan``
+     - closed, run 21: 8 chains of 16,317 registers, 106 spare flops off
+       them
+   * - J9
+     - A tie shared across groups, or a spare input left on a signal net,
+       would not be caught, and a later fix could float another group's
+       inputs or join two driven nets.
+     - medium
+     - The spare check holds every tie net to one driver, its own group's
+       ``TIELOx1``, and loads on its own group's inputs only, with planted
+       faults for a removed group and a shared tie.
+     - ``make check-spares`` and its faults
+     - closed: each fault fails the check on a copy of the layout, and
+       sign-off's fault check plants both in run 22
+   * - J10
+     - Tied flop inputs may count as unconstrained endpoints, a tie driving
+       30 inputs may break a fanout limit, and the spare flop was the one
+       spare without ``dont_touch``.
+     - medium
+     - Every spare, the flop too, is now ``dont_touch``, which the flop
+       allows since it joins the tree after the tree is built. No fanout
+       limit applies. Sign-off's constraint checks run on the layout.
+     - sign-off's constrained, sdc and electrical checks
+     - closed, run 21: all pass with no entry for the spares
+   * - J11
+     - The plan did not say which layers a fix may change, and nothing
+       checked that the base layers stay unchanged.
+     - medium
+     - A fix changes wires and vias from M1 to M7 only, and its own
+       configuration keeps ``base_layers`` against this release's layout.
+     - statement; the fix's frozen check
+     - closed, by statement
+   * - J12
+     - A spare flop is on the free-running clock, so it cannot extend a lane
+       pipeline, which stops while its gate is off, without a hold loop that
+       costs two gate levels.
+     - medium
+     - No change: the specification states that a new lane state bit needs
+       a new base.
+     - statement
+     - closed, by statement
+   * - J13
+     - The group had no TIEHI, and ``SDFHx1`` has only ``QN``.
+     - low
+     - A ``TIEHIx1`` joined every group, and the specification describes
+       the flop's output and its reset gating.
+     - ``make check-spares`` counts the roles
+     - closed
+   * - J14
+     - The power figure counted the APB flops at the ``clk`` rate and left
+       out the tree to the spares, about 0.17 mW in all.
+     - low
+     - The specification gives about 1 uW a flop.
+     - sign-off power of release 1.3
+     - closed, run 21: 106.9 mW against 106.4 mW in 1.2

@@ -2,15 +2,27 @@ Markermeer-MMSE integration notes
 =================================
 
 ``mmse`` is a hard macro of 197.10 by 157.68 um (31,079 um2) with its outline
-fixed at RTL freeze. Release 1.2 holds 102,785 placed cells and 15 register
+fixed at RTL freeze. Release 1.3 holds 104,095 placed cells and 15 register
 files. The SoC carries four instances, one per 100 MHz carrier. The ports,
 registers and their behaviour are specified in *Markermeer-MMSE interface*.
 
-Every figure below is of release 1.2 and comes from whole sign-off run 17 of
+Every figure below is of release 1.3 and comes from whole sign-off run 22 of
 ``runs/`` (``make signoff`` on a clean clone) or from ``make handoff`` on the
 same routed database, unless the text names another run. Figures marked
 (est.) rest on the register files' typical-only timing view, or on their
 power, which is only what their view and the limits state.
+
+Release 1.3
+-----------
+
+Release 1.3 is a new layout of the 1.2 design with groups of spare cells in
+its base layers, for metal-only fixes after tape-out (see Spare cells).
+Nothing changes at the boundary: the ports, the registers, the pins and
+their order and the outline are those of release 1.2, which sign-off
+compares with the 1.2 layout, so the SoC takes 1.3 with the abstract of 1.2.
+The placement of the logic, the clock tree and the scan chains are those of
+1.2, and the spares moved aside only the cells that they landed on. Power
+rises by 0.5 mW and the timing models carry the new layout's slacks.
 
 Release 1.2
 -----------
@@ -27,7 +39,8 @@ location, so a 1.1 pattern does not fit 1.2 (see Test).
 
 Release 1.1 added the read-only register FIRST_FAULT at 0x020. Software that
 must run on 1.0 as well can read 0x020 once after reset: release 1.0 answers
-with ``apb_pslverr`` at 1, releases 1.1 and 1.2 without it.
+with ``apb_pslverr`` at 1, releases 1.1 to 1.3 without it. Releases 1.1, 1.2
+and 1.3 cannot be told apart by software.
 
 Views
 -----
@@ -64,13 +77,12 @@ SDC by the timing tool, and the netlist is linked against the kit's libraries.
 The netlist is not simulated there. Its equivalence with the RTL is the job
 of ``make equiv``.
 
-A few port arcs of each func model of releases 1.0 and 1.1 were compared
-with the flat block at the same corner (``runs/handoff_arcs.rst``). The
-read-back of 1.2 repeats its own arc check, but that comparison was not
-written up again for 1.2. Every model figure lies on the safe
-side of the flat one. The largest gap is the hold of ``apb_psel``, where the
-model asks for 2.8 to 6.1 ps more than the block needs in release 1.1 (2.8 to
-6.2 ps in 1.0). The shift models were not compared.
+A few port arcs of each func model of releases 1.0, 1.1 and 1.3 were
+compared with the flat block at the same corner (``runs/handoff_arcs.rst``).
+Every model figure lies on the safe side of the flat one or within 0.1 ps of
+it. The largest gap is the hold of ``apb_psel``, where the model asks for
+2.7 to 5.9 ps more than the block needs in release 1.3 (2.8 to 6.1 ps in
+1.1). The shift models were not compared.
 
 The stand-alone SDC counts the port budgets from the mean register arrival
 of its corner, written as a number, so there is one file per mode and
@@ -110,16 +122,16 @@ own, so that the macro is clocked a little before the registers around it.
 ======  ====================================  ===========================
 corner  ``clk``, mean arrival at registers    ``apb_clk``, mean arrival
 ======  ====================================  ===========================
-SS      286.7 ps                                71.6 ps
-TT      211.7 ps                                52.2 ps
-FF      169.6 ps                                41.2 ps
+SS      285.2 ps                                71.6 ps
+TT      210.5 ps                                52.2 ps
+FF      168.6 ps                                41.2 ps
 ======  ====================================  ===========================
 
 The port budgets count from that mean arrival, so the SoC balances its tree
 to the block's registers and not to the ``clk`` pin. The Liberty models carry
 the insertion delay in their arcs. The registers on port paths lie within
-17.7 ps of the mean at SS, against the 40.7 ps (5% of the period) that
-the limits allow (28.0 ps in release 1.1).
+19.1 ps of the mean at SS, against the 40.7 ps (5% of the period) that
+the limits allow (17.7 ps in release 1.2).
 
 ============  =========  =========  ===============================
 interface     in, max    out, max   counted from
@@ -131,23 +143,25 @@ APB           4 ns       4 ns       mean ``apb_clk`` arrival
 ============  =========  =========  ===============================
 
 The minimum input and output delays are 0 on every interface. Setup slack is
-+16.9 ps at SS and hold slack +6.0 ps at FF with these budgets (+13.7 and
-+10.1 ps in release 1.1). Paths into and out of the register files rest on
++25.6 ps at SS and hold slack +6.7 ps at FF with these budgets (+16.9 and
++6.0 ps in release 1.2). Paths into and out of the register files rest on
 their typical-only view, doubled in margin by the constraints, so their
 slack is an estimate. On the flow's extraction (``make macro-slack``) the
-worst of them has +33.8 ps of setup at SS into a register file and +14.4 ps
-out of one, and +20.1 ps of hold at FF into one and +158.1 ps out of one. The
-worst setup path of the block leaves a register file in this release. The
-30 register-file gate enables have +100.0 ps of setup and +96.3 ps of hold,
-and no port reaches one.
+worst of them has +56.6 ps of setup at SS into a register file and +38.0 ps
+out of one, and +18.7 ps of hold at FF into one and +155.7 ps out of one. The
+worst setup paths of the block are lane multiplier paths in this release.
+The 30 register-file gate enables have +95.7 ps of setup and +103.7 ps of
+hold, and no port reaches one.
 
 Power
 -----
 
-Sign-off gives 106.4 mW (est.) at TT for the workload run of the testbench
-(the sustained workload at the full clock rate), against 188.6 mW in
-release 1.1. Of this, 38.7 mW is charged to the 15 register files and the
-rest to the logic, of which 11.1 mW is the clock tree and 2.0 mW leakage.
+Sign-off gives 106.9 mW (est.) at TT for the workload run of the testbench
+(the sustained workload at the full clock rate), against 106.4 mW in
+release 1.2 and 188.6 mW in release 1.1. Of this, 38.7 mW is charged to the
+15 register files and the rest to the logic, of which 11.2 mW is the clock
+tree and 2.0 mW leakage. The spare cells add about 0.5 mW, mostly at the
+spare flops' clock pins.
 
 The register files' power now follows their use. The kit's view charges
 1.345 pJ for each clock edge on each of a macro's two clock pins, and a pin
@@ -161,11 +175,11 @@ should take the port use of its own traffic.
 The register-file figure counts each macro twice. The limits add 1.2 mW a
 macro, which is what the IR target assumes for a macro, on top of the kit's
 view. The SoC's power analysis should take the view's share alone, or about
-88.4 mW for the block at TT in this workload.
+88.9 mW for the block at TT in this workload.
 
 The block's supply pins are its M7 straps (``VDD`` and ``VSS``). Sign-off
 feeds each rail over the whole of these straps and reads a static drop of
-0.88% (est.) on the worst rail at the power above, against the limit of 3%. This
+0.89% (est.) on the worst rail at the power above, against the limit of 3%. This
 drop covers only the block, from its M7 straps down to the cells. The drop in
 the SoC's grid down to the M7 straps comes on top and must be budgeted at the
 top, with straps on M8 dense enough to feed every M7 strap of the block.
@@ -248,7 +262,9 @@ inactive. In functional operation the SoC holds ``scan_en`` and
 ``scan_mode`` at 0. ``make scan`` shifts a pattern through every chain of
 the routed netlist. The chains hold the registers of release 1.1 but are
 stitched afresh by location on the new placement, so their order differs
-and a 1.1 pattern does not fit 1.2. The register files are not on the chains.
+and a 1.1 pattern does not fit 1.2. Release 1.3 has the placement of 1.2, so
+its chains are those of 1.2, and the spare flops are on none of them. The
+register files are not on the chains.
 In shift their clock gates are open, so both clock pins of every macro see
 every shift edge and the macros are written wherever the shifted state
 leaves an enable high. Their content is undefined after shift.
@@ -275,7 +291,7 @@ SPEF and timing models with the same LEF.
 Threshold flavours
 ------------------
 
-The routed block holds 73,632 RVT cells (71.6%) and 29,153 LVT cells (28.4%)
+The routed block holds 74,457 RVT cells (71.5%) and 29,638 LVT cells (28.5%)
 and no SLVT, against the limits of at most 32% SLVT and at least
 35% RVT.
 Taps, fill and macros are left out of the count.
@@ -287,7 +303,7 @@ Open items
   Power.
 * The hold model of ``apb_psel`` is up to 6.1 ps pessimistic, and the cause
   is not traced.
-* The input link and bus-in port paths carry 1,069 hold buffers, which
+* The input link and bus-in port paths carry 1,070 hold buffers, which
   sign-off needs: the 5% derates, the hold uncertainty and the library's hold
   time ask about 45 ps of a port path whose own delay is 21 to 30 ps
   (*Runs*, gated register-file clocks).

@@ -5,9 +5,10 @@ One row for each run that decided something. Timing is at the slow corner
 (SS) in ``func`` with 5% derates and the setup uncertainty. Placement times
 with ideal clocks and estimated wires. Area is the standard-cell area of the
 scan netlist without the 15 register files (4,213 um2). Hold is at the fast
-corner (FF). Runs 5 to 13 and 15 to 17 give sign-off's own figures, with
-its extraction, and run 14 the flow's own on the routed block before its
-ECO stage failed; the global-route overflow of run 5 was not kept (n/k).
+corner (FF). Runs 5 to 13, 15 to 17 and 20 to 22 give sign-off's own
+figures, with its extraction, and run 14 the flow's own on the routed block
+before its ECO stage failed; runs 18 and 19 stopped at the clock report,
+and the global-route overflow of run 5 was not kept (n/k).
 
 =====  ==========================  ============  ========  ==========  ========  ========  =====  ===========  ==========
 run    record                      stage         WNS ps    TNS ps      hold ps   overflow  DRC    area um2     RTL commit
@@ -29,6 +30,11 @@ run    record                      stage         WNS ps    TNS ps      hold ps  
 15     `gated macro clocks`_       sign-off      +16.9     0           6.0       5         n/a    15,318       0a17e58
 16     `whole sign-off`_           sign-off      +16.9     0           6.0       5         n/a    15,318       0a17e58
 17     `whole sign-off`_           sign-off      +16.9     0           6.0       5         0      15,318       0a17e58
+18     `spare cells`_              CTS           n/k       n/k         n/k       n/a       n/a    n/k          0a17e58
+19     `spare cells`_              CTS           n/k       n/k         n/k       n/a       n/a    n/k          0a17e58
+20     `spare cells`_              sign-off      +13.2     0           6.9       5         n/a    15,495       0a17e58
+21     `spare cells`_              sign-off      +25.6     0           6.7       5         n/a    15,496       0a17e58
+22     `whole sign-off`_           sign-off      +25.6     0           6.7       5         0      15,496       0a17e58
 =====  ==========================  ============  ========  ==========  ========  ========  =====  ===========  ==========
 
 .. _first placement: first_placement.rst
@@ -38,12 +44,24 @@ run    record                      stage         WNS ps    TNS ps      hold ps  
 .. _whole sign-off: whole_signoff.rst
 .. _FIRST_FAULT ECO: first_fault_eco.rst
 .. _gated macro clocks: gated_macro_clocks.rst
+.. _spare cells: spare_cells.rst
 
 The hold buffers on the input ports of release 1.0 are traced in
 `port hold repair`_, and the power by group of release 1.1 and the register
 files' port use are in `power breakdown`_. Runs 14 and 15 were stage runs of
 the flow with sign-off's ``--only`` checks on run 15, and run 16 renewed
-``signoff.csv`` with ``--record``.
+``signoff.csv`` with ``--record``. Runs 18 to 21 were stage runs of the 1.3
+flow, with sign-off's ``--only`` checks on runs 20 and 21, and run 21
+renewed ``signoff.csv`` with ``--record``.
+
+``signoff.csv`` holds the figures that sign-off's record check compares
+with, in two groups of rows. The rows named ``mmse`` belong to the release
+at HEAD and are renewed by the last ``--record`` run of that release (run 16
+for 1.2, run 21 for 1.3). The
+rows named ``mmse_eco1`` belong to release 1.1, whose ECO configuration was
+recorded by run 12 and is no longer at HEAD. They stay as that release's
+record, and ``git checkout afd232a`` with ``make signoff-1.1`` rebuilds and
+compares them.
 
 .. _port hold repair: port_hold_repair.rst
 .. _power breakdown: power_breakdown.rst

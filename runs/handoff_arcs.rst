@@ -87,6 +87,58 @@ exceptions with ``-through`` or ``-to``, and the func SDC has
 hold path from ``apb_psel`` into the clk domain may therefore stand in the
 model. We have not traced that path, so this cause is not confirmed.
 
+Release 1.3
+-----------
+
+The comparison was not written up for 1.2, whose read-back gave a largest
+gap of 5.91 ps at SS. For 1.3 it was repeated, the same way, on the views
+that ``make handoff`` built on the clean clone of run 22 (commit
+``05fc66a``), from ``build/mmse/handoff/arcs.rst``:
+
+=============  =======================  ======  =======  ========  =============
+port           arc                      corner  flat ps  model ps  difference ps
+=============  =======================  ======  =======  ========  =============
+wt_valid       clock to output, late    SS      509.92   510.52    +0.60
+wt_valid       clock to output, early   SS      431.76   431.52    -0.24
+bus_out_valid  clock to output, late    SS      515.15   515.61    +0.46
+in_valid       setup to clk             SS      69.05    69.17     +0.12
+in_data[0]     hold to clk              SS      195.40   195.92    +0.52
+apb_psel       setup to apb_clk         SS      855.58   855.66    +0.08
+apb_psel       hold to apb_clk          SS      -88.58   -82.69    +5.89
+apb_pready     clock to output, late    SS      514.10   514.54    +0.44
+apb_prdata[0]  from apb_paddr[2], late  SS      387.06   388.15    +1.09
+wt_valid       clock to output, late    TT      364.88   365.45    +0.57
+wt_valid       clock to output, early   TT      311.69   311.78    +0.09
+bus_out_valid  clock to output, late    TT      369.34   369.90    +0.56
+in_valid       setup to clk             TT      31.01    31.01     +0.00
+in_data[0]     hold to clk              TT      160.34   161.16    +0.82
+apb_psel       setup to apb_clk         TT      591.02   591.09    +0.07
+apb_psel       hold to apb_clk          TT      -52.64   -48.93    +3.71
+apb_pready     clock to output, late    TT      345.19   345.55    +0.36
+apb_prdata[0]  from apb_paddr[2], late  TT      256.59   257.20    +0.61
+wt_valid       clock to output, late    FF      282.56   282.92    +0.36
+wt_valid       clock to output, early   FF      243.59   243.53    -0.06
+bus_out_valid  clock to output, late    FF      286.39   286.83    +0.44
+in_valid       setup to clk             FF      12.55    12.53     -0.02
+in_data[0]     hold to clk              FF      139.61   139.89    +0.28
+apb_psel       setup to apb_clk         FF      443.69   443.73    +0.04
+apb_psel       hold to apb_clk          FF      -35.78   -33.05    +2.73
+apb_pready     clock to output, late    FF      249.85   250.25    +0.40
+apb_prdata[0]  from apb_paddr[2], late  FF      184.69   185.17    +0.48
+=============  =======================  ======  =======  ========  =============
+
+.. code-block:: text
+
+   PASS  arcs SS: 9 arcs, largest gap 5.89 ps, most optimistic +0.00 ps (bar 2 ps)
+   PASS  arcs TT: 9 arcs, largest gap 3.71 ps, most optimistic +0.09 ps (bar 2 ps)
+   PASS  arcs FF: 9 arcs, largest gap 2.73 ps, most optimistic +0.02 ps (bar 2 ps)
+
+The picture is that of 1.0 and 1.1. Every clock-to-output, setup and
+combinational arc lies within 1.1 ps of the flat block, and the largest gap
+is again the hold of ``apb_psel``, 2.7 to 5.9 ps pessimistic at the three
+corners. At TT and FF the most optimistic arc is 0.09 and 0.02 ps on the
+unsafe side, within the bar of 2 ps. The cause of the ``apb_psel`` gap is still not traced.
+
 What was not compared
 ---------------------
 

@@ -202,3 +202,37 @@ a manifest that names ``ae03788`` with no uncommitted change.
 
 Not run in runs 5 to 10: antenna rules (the kit has none), and the fault and
 level checks, for which the configuration listed nothing.
+
+Run 21, record of the release 1.3 layout
+----------------------------------------
+
+Sign-off's size, structure, placement, equiv, frozen, electrical, parasitics,
+slack, corners, routing, power, ir, constrained, exceptions, clocks, sdc and
+goals checks ran with ``--record`` on the working build of the 1.3 flow
+(commit ``42f592a``, whose layout equals the design commit's), which renewed
+the 13 figures of ``mmse`` in ``signoff.csv``: 106.9 mW, setup +25.6 ps,
+hold +6.7 ps, 15,496 um2, 89,756 synthesized cells, 987,490 um of wire and
+69,000 timed endpoints, 684 of them excepted. Every check it ran passed, but
+the goal check also reported that the run measured no
+``bench_subband_cycles``, since the testbench was not among its checks
+(``runs/spare_cells.rst``).
+
+Run 22, clean clone of the release 1.3 design commit
+----------------------------------------------------
+
+``make signoff`` ran once, without a break, on a fresh clone of commit
+``05fc66a`` with an empty build folder and an empty ``HOME``. It rebuilt the
+design from synthesis, and the final layout of release 1.2 from commit
+``ae03788`` as the frozen start. The final DEF equals run 21's, and the
+rebuilt 1.2 layout equals run 17's. Sign-off gave SIGNOFF PASS with
+``--release``: 31 checks passed (the goals, frozen, record and the 12
+planted faults among them, the two of the spare check and the one of the
+hold-buffer count included) and antenna, rebuilt and levels had nothing to
+judge. Every figure equals run 21's. The Vt mix, clock report,
+register-file slack, hold-buffer, spare, four-state, scan-shift, rotation,
+wrap and equivalence checks passed after it
+(``runs/excerpts/signoff_run22.txt``). ``make signoff`` took 73 min 21 s,
+with both layouts built in it. ``make handoff`` then built the 19 views on
+the same clone in 11 min 21 s, with 20 of 20 read-backs passing and a
+manifest that names ``05fc66a`` with no uncommitted change. The LEF's pins
+equal those of the 1.2 LEF.
