@@ -568,7 +568,11 @@ and the tree keep the places that they have without spares. The RTL and the
 synthesized netlist do not contain the spares, so coverage and mutants are
 unchanged, and the routed netlist holds them beside the logic. Every spare
 is placed FIRM and is ``dont_touch``, so later stages neither move nor
-resize them.
+resize them. Sign-off's structure, equivalence, RTL and gate-level checks
+take the open outputs, the tied inputs and the spare flops, which the
+synthesized netlist lacks, with no entry in their allow or except lists. The
+project's floorplan check leaves the spare flops, by their names, out of its
+count of scan flops on a chain.
 
 Group
 ~~~~~

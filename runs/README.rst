@@ -75,6 +75,7 @@ the last run first.
 =========  ===========  ============  ==========================  =================================
 commit     wall time    CPUs          equivalence job             result
 =========  ===========  ============  ==========================  =================================
+3da878b    30 min 14 s  0 to 14       equal, 4 s and 332 s        pass, alone on the machine
 8f8d68f    32 min 6 s   0 to 14       equal, 7 s and 410 s        pass, alone on the machine
 9e258e1    30 min 6 s   0 to 14       equal, 4 s and 349 s        pass, alone on the machine
 6150212    54 min 44 s  0 to 14       equal, 8 s and 727 s; ECO   pass, beside runs 12 and 13
