@@ -63,9 +63,9 @@ what their view and the limits state.
 | setup WNS, `func`, SS, extracted (goal) | at least +13.7 ps | +25.6 ps (est. on register-file paths) | +16.9 ps |
 | hold WNS, FF | at least 0 | +6.7 ps (est. on register-file paths) | +6.0 ps |
 | cell area (goal) | at most 15,650 um2; 1.2: 15,400 | 15,496 um2 | 15,318 um2 |
-| spare cells, own check | 300 um2 at most, every group whole, own ties, 25 um to every kind | 106 groups, 1,590 cells, 180.8 um2, at most 21.9 um (`make check-spares`) | none |
-| hold buffers, own script | at most 2,000; 1.2: 2,500 | 1,802 (`make hold-buffers`) | 1,840 |
-| hold buffers on input-port paths, own script | at most 1,100; 1.2: 300 | 1,070 | 1,069, missed its aim of 300 |
+| spare cells, own check | 300 um2 at most, every group whole, own ties, 25 um to every kind | 106 groups, 1,590 cells, 180.8 um2, at most 21.9 um (`make check-spares`, run 22) | none |
+| hold buffers, own script | at most 2,000; 1.2: 2,500 | 1,802 (`make hold-buffers`, run 22) | 1,840 (run 15) |
+| hold buffers on input-port paths, own script | at most 1,100; 1.2: 300 | 1,070 | 1,069 (run 15), missed its aim of 300 |
 | throughput, `bench_subband_cycles` | at most 2,560 | 2,384 | 2,384 |
 | rotation, subbands received and waiting | 3 (all Gram buffers in use) | 3 | 3 |
 | bit-exact weights and FIRST_FAULT, RTL and netlists | every bit | 12 of 12 runs, gate-level 24 of 24 | 12 of 12, 24 of 24 |
@@ -92,7 +92,7 @@ apply. Sign-off's DRC deck runs on 64 of the die's 320 windows of 10 um in
 each run, so the DRC figure covers the windows drawn and not the whole die.
 The setup goal of 1.3 is met with the ECO stage's setup margin raised from
 10 to 20 ps; at the old margin the first layout with spares gave +13.2 ps
-(`runs/spare_cells.rst`).
+(run 20, `runs/spare_cells.rst`).
 
 ## Hand-off views
 
@@ -184,7 +184,8 @@ Open:
 
   The fifth, `solve_read_here` stuck at 0 in a macro's read enable, is no
   longer a survivor. Planted in a copy of the RTL, it failed all 12 bench
-  runs (`signoff run --only design,bench`, 351 s), each with its first
+  runs (`signoff run --only design,bench` on a copy of commit `ea3ca4e`,
+  351 s), each with its first
   weight all zeros at beat 0 of the first subband checked. In 1.2 and 1.3
   this term also opens the macro's read clock.
 * The top-level bench cannot see which clear lands on the counting edge of
