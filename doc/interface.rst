@@ -204,13 +204,19 @@ address  name           access  reset         content
 0x018    CLIP_COUNT     RO      0x00000000    subbands sent with ``wt_clip`` at 1
 0x01C    FRAMING_COUNT  RO      0x00000000    framing errors
 0x020    FIRST_FAULT    RO      0x00000000    the first faulty subband since the reset or clear
+0x024    RELEASE        RO      0x00000104    the release number, from release 1.4
 =======  =============  ======  ============  ===================================================
 
-An access to any other address (0x024 to 0xFFF) has no effect, reads 0 and
-ends with ``apb_pslverr`` at 1. Release 1.0 has no FIRST_FAULT, so there 0x020
-is unmapped as well. A write to a read-only register is ignored and
+An access to any other address (0x028 to 0xFFF) has no effect, reads 0 and
+ends with ``apb_pslverr`` at 1. A write to a read-only register is ignored and
 ends with ``apb_pslverr`` at 0. Because bits 1:0 of the address are ignored,
-0x001 reads ID.
+0x001 reads ID and 0x027 reads RELEASE.
+
+Earlier releases map fewer registers. Releases 1.0 to 1.3 have no RELEASE, so
+a read of 0x024 there returns 0 and ends with ``apb_pslverr`` at 1, and a
+write of it ends the same way. Release 1.0 has no FIRST_FAULT, so there 0x020
+is unmapped as well. Software that finds ``apb_pslverr`` at 1 on a read of
+0x024 therefore knows that the block is release 1.3 or older.
 
 CONTROL
 ~~~~~~~
@@ -317,6 +323,23 @@ reads 0x80000005, and it keeps that value through later faulty subbands until
 counters. A write to it is ignored and ends with ``apb_pslverr`` at 0, and a W1C
 write of STATUS does not touch it.
 
+RELEASE
+~~~~~~~
+
+=====  ========  ======  =====  ==============================================================
+bit    name      access  value  function
+=====  ========  ======  =====  ==============================================================
+7:0    minor     RO      0x04   minor release number
+15:8   major     RO      0x01   major release number
+31:16  reserved  RO      0
+=====  ========  ======  =====  ==============================================================
+
+RELEASE is a constant of the layout with no register behind it, so no reset
+touches it. It reads 0x00000104 in release 1.4 in every access phase of a
+read, the first one after ``apb_rst_n`` ends included, and a core reset
+leaves it as it leaves every other APB register. A write to it is ignored
+and ends with ``apb_pslverr`` at 0.
+
 Where requests meet
 -------------------
 
@@ -412,6 +435,19 @@ the outcome depends on their order, the table gives it.
        at 1, and FIRST_FAULT ends at 0x80000000, since no subband was sent
        between the clear and the faulty one. A ``clear`` with only a good
        subband's event leaves FIRST_FAULT at 0.
+   * - A read and a write of RELEASE (0x024)
+     - Accesses complete one at a time, so they meet only in sequence. The
+       read returns 0x00000104 with ``apb_pslverr`` at 0. The write is
+       ignored, returns no read data and ends with ``apb_pslverr`` at 0, and
+       a read after it returns 0x00000104 again.
+   * - A read of RELEASE in the first access phase after ``apb_rst_n`` ends
+     - It returns 0x00000104 with ``apb_pslverr`` at 0, since the value has
+       no register to reset. In release 1.3 and older the same read returns
+       0 with ``apb_pslverr`` at 1.
+   * - A read of RELEASE during a core reset, or in the first access phase
+       after ``rst_n`` ends
+     - It returns 0x00000104 with ``apb_pslverr`` at 0. A core reset alone
+       changes nothing on the APB side but ``busy`` and the events.
    * - The access phase of the write that clears
      - The write returns no read data (``apb_prdata`` is 0 in the access phase
        of every write), so FIRST_FAULT cannot be read in it. The clear takes

@@ -707,6 +707,8 @@ reads and writes, from the access strobe. For a value with two bits at 1
 that is 17 cells, or about 20 if the strobes must be rebuilt from the APB
 ports, from the three or four groups within 20 um of the APB registers. The
 new gates add about 0.5 ns to the arc at SS and only add delay to its hold.
+Release 1.4 made this fix with 14 cells, as section Metal fix of release 1.4
+describes.
 
 Other late fixes that a block like this usually needs are a changed decode
 or enable term in the sequencer, the factor column or a link (control
@@ -717,6 +719,112 @@ drive or hold repair on a fix wire (``buf``, ``inv``).
 A metal fix changes wires and vias from M1 to M7 and no cell, fill or tap.
 Its own sign-off configuration keeps ``base_layers`` against this release's
 layout, so that the base layers are checked unchanged, and its equivalence
-compares the fixed netlist with the patched RTL. The used spares are renamed
-in the fixed netlist, so that only unused spares stay outside the
-comparison. M8 and M9 belong to the SoC.
+compares the fixed netlist with the patched RTL. M8 and M9 belong to the SoC.
+
+Metal fix of release 1.4
+------------------------
+
+Release 1.4 adds the RELEASE register at 0x024 (:doc:`interface`) to the
+routed layout of release 1.3 in the metal and via layers alone. The RTL of
+1.3 gains one case item in ``apb_regs`` (word 9 reads 0x00000104), which
+the ECO keeps as a patch of a copy. Every cell of 1.3, with its place,
+orientation and size, and every tap and filler stay as they are.
+
+Logic
+~~~~~
+
+Synthesis of the patched copy, compared output by output with the 1.3
+netlist, changes exactly ``apb_prdata[2]``, ``apb_prdata[8]`` and
+``apb_pslverr``. Each of them leaves the block through an output buffer, so
+the fix cuts the net in front of that buffer, reads the 1.3 value there and
+drives the buffer with the new one:
+
+* ``apb_prdata[b] = before[b] | (word9 & read)`` for b = 2 and 8
+* ``apb_pslverr = before & !word9``
+
+Here ``word9`` is ``apb_paddr[11:2]`` equal to 9. At an unmapped address the
+1.3 value of ``apb_pslverr`` is the access strobe, and of the words whose
+bits 1, 2 and 4 to 9 (address bits 3, 4 and 6 to 11) are clear, words 0, 1
+and 8 are mapped and word 9 is not. So an access with those bits clear and
+the 1.3 ``apb_pslverr`` at 1 is an access to word 9, and ``read`` is that
+value with ``apb_pwrite`` low. The fix therefore needs no strobe and no
+address bit 2 or 5, and reads only eight buffered address bits, the
+buffered ``apb_pwrite`` and the three nets in front of the output buffers.
+The address bits are taken behind their input buffers, which are already
+there. The fix depends on the decode of 1.3 in this way, and the
+equivalence of the fixed netlist with the patched RTL proves the result.
+
+The gates are written in ``eco/release_register/fix.v`` from the patched
+RTL, 14 cells in all:
+
+=========================  ==============  ================================================
+gates                      cells           function
+=========================  ==============  ================================================
+zero pairs                 4 ``nor2``      address bits 3 and 4, 6 and 7, 8 and 9, 10 and 11 clear
+zero bits                  2 ``nand2``,    all eight bits clear
+                           1 ``nor2``
+read at an unmapped word   1 ``inv``,      ``before`` of ``apb_pslverr`` with ``apb_pwrite`` low
+                           1 ``nor2``
+value bits                 2 ``aoi21``,    ``before[b] | (zero bits & read)``
+                           2 ``inv``
+error                      1 ``aoi21``     ``before & !(zero bits & before)``
+=========================  ==============  ================================================
+
+That takes 6 ``nor2``, 2 ``nand2``, 3 ``inv`` and 3 ``aoi21``, and every
+input of every gate decides some output, so a gate left on its tie changes
+the function. A group holds two of each simple gate and one ``aoi21``, so
+the three groups nearest the APB logic are enough: ``spare_g098`` (about
+6 um east of the APB cells), ``spare_g072`` (about 8 um north-east) and
+``spare_g060`` (about 12 um south-east). The fix netlist names the RVT
+cells, and the ECO stage assigns each gate, in the order of the fix
+netlist, to the free spare of the same function in either flavour nearest
+to the pins that its nets already have. The choice is made by query and
+written to the stage's report.
+
+Connections
+~~~~~~~~~~~
+
+A used spare keeps its name, place and size. Sign-off's ``base_layers``
+compares cells by name, so a renamed spare would read as a cell removed and
+one added. Names do not matter to equivalence, which pairs registers and
+compares the logic between them, so the used spares need no entry there
+either. Each input that the fix uses leaves its group's tie net, and every
+input of a used gate is used. The rest of the group stays on its tie. The
+nets that change are the 14 gate outputs, the 12 nets of 1.3 that gain or
+lose a pin (eight address bits, ``apb_pwrite`` and the three nets in front
+of the output buffers) and the three tie nets: 29 in all. They lose their
+wires and are routed again, and no other net changes.
+
+Layers
+~~~~~~
+
+The router may use M1 to M4 and V1 to V3 for the fix. The pins of the
+spares and of the APB cells lie on M1 and are reached through V1 from M2,
+and M2 and M3 carry the short wires between the groups. M4 is needed as
+well, because a rerouted net loses its old wires too, and the address nets
+and tie nets of 1.3 already reach M4. The new vias land inside the cells'
+own M1 pins, so the M1 mask stays as it is, and the masks that change are
+M2 to M4 and V1 to V3. M5 to M9 and V4 to V8 are frozen, and the fix's
+sign-off compares them shape by shape with the 1.3 layout. The router holds
+every other net as it is: for the routing session, every unchanged net
+becomes a special net with its wires as fixed shapes, and only the routes of
+the 29 nets are replayed into the 1.3 database.
+
+Timing
+~~~~~~
+
+The fix lies on the port-to-port arcs into ``apb_prdata[2]``,
+``apb_prdata[8]`` and ``apb_pslverr``, which have 2 ns between the 4 ns
+budgets at either end. An address bit passes four new gates (``nor2``,
+``nand2``, ``nor2``, ``aoi21``) and an ``inv`` in front of the output
+buffer. The 1.3 value of ``apb_pslverr``, which comes last among the fix's
+inputs, passes the ``inv``, the ``nor2`` of the read, an ``aoi21`` and an
+``inv``. Section Planned use allows about 0.5 ns of the 2 ns for the fix,
+and the arcs have about 1.5 ns of slack at SS in 1.3, so the fix fits with
+room to spare. Its hold at FF only gains delay. No register and no clock
+pin changes, so every other path keeps its 1.3 timing.
+
+For the SoC the abstract stays the same. The layout, the netlist, the
+parasitics and the timing models are new, and the models change only on the
+APB arcs. The SoC re-makes the masks of M2 to M4 and V1 to V3 and keeps the
+others.
