@@ -9,21 +9,25 @@ include flow/flow.mk
 include flow/route.mk
 include flow/handoff.mk
 include flow/frozen_start.mk
+include flow/eco_release.mk
 
 .PHONY: ci ci-rtl ci-layout model cases bench function xprop rotation wrap power-use power-groups hold-buffers early routed scan equiv vt-mix clock-report signoff \
 	floorplan-picture timing-excerpt check-floorplan check-spares plant-extra-hold-buffers macro-slack equiv-routed
 
 # What CI runs on every landing: the model, then the checks on the RTL on
-# CPUs 8 to 14 beside the layout on CPUs 0 to 7, then equivalence
+# CPUs 8 to 14 beside the layout of 1.3 and its metal fix on CPUs 0 to 7,
+# then equivalence of the last netlist, the fix's, with the patched RTL. The
+# patched copies are made first, since both sides read them.
 ci: model
+	$(MAKE) --no-print-directory release-rtl release-bench
 	$(MAKE) --no-print-directory -j2 -Orecurse ci-rtl ci-layout
-	$(MAKE) --no-print-directory equiv
+	$(MAKE) --no-print-directory release-equiv
 
 ci-rtl:
-	taskset -c 8-14 $(MAKE) --no-print-directory function xprop rotation wrap
+	taskset -c 8-14 $(MAKE) --no-print-directory function release-bench-run xprop rotation wrap
 
 ci-layout:
-	taskset -c 0-7 $(MAKE) --no-print-directory place early routed scan check-spares
+	taskset -c 0-7 $(MAKE) --no-print-directory place early routed scan check-spares release-layout release-check-spares
 
 # Reference model self-test and the bench vectors it writes
 model:
@@ -136,13 +140,15 @@ floorplan-picture: finish
 timing-excerpt:
 	python3 scripts/timing_excerpt.py $(BUILD)/signoff/mmse $(BUILD)/signoff/timing_excerpt.rst
 
-# The whole sign-off from a clean checkout at the release bars, then the
-# checks that signoff does not make. Each check runs even when one before it
-# fails, and make fails at the end.
-signoff: finish frozen-start
+# The whole sign-off from a clean checkout at the release bars: release 1.3
+# and its own checks, then the metal fix of release 1.4 and its own checks.
+# Each check runs even when one before it fails, and make fails at the end.
+signoff: finish frozen-start release-layout release-bench
 	@status=0; \
 	$(SIGNOFF) --release --out $(BUILD)/signoff/mmse || status=1; \
 	$(MAKE) -k --no-print-directory vt-mix clock-report macro-slack hold-buffers check-spares xprop scan rotation wrap equiv || status=1; \
+	$(RELEASE_SIGNOFF) --release --out $(BUILD)/signoff/mmse_release || status=1; \
+	$(MAKE) -k --no-print-directory release-checks || status=1; \
 	exit $$status
 
 # Routed netlist against the RTL, through the synthesized netlist, and the

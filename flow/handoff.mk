@@ -66,8 +66,20 @@ define handoff_views
 	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) --source $(HANDOFF_SOURCE) --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES)
 endef
 
-.PHONY: handoff
-handoff: HANDOFF_SOURCE = $(MMSE_BUILD)
-handoff: HANDOFF_DIR = $(MMSE_BUILD)/handoff
-handoff: finish
+# The views of release 1.4, the metal fix, and those of release 1.3
+.PHONY: handoff handoff-1.3 compare-views
+handoff: HANDOFF_SOURCE = $(RELEASE_BUILD)
+handoff: HANDOFF_DIR = $(RELEASE_BUILD)/handoff
+handoff: release-layout
 	$(handoff_views)
+
+handoff-1.3: HANDOFF_SOURCE = $(MMSE_BUILD)
+handoff-1.3: HANDOFF_DIR = $(MMSE_BUILD)/handoff
+handoff-1.3: finish
+	$(handoff_views)
+
+# The abstract of 1.4 against that of 1.3, and its timing models arc by arc
+compare-views:
+	@test -f $(MMSE_BUILD)/handoff/manifest.json || { echo "no views of 1.3: make handoff-1.3"; exit 1; }
+	@test -f $(RELEASE_BUILD)/handoff/manifest.json || { echo "no views of 1.4: make handoff"; exit 1; }
+	python3 scripts/compare_views.py $(MMSE_BUILD)/handoff $(RELEASE_BUILD)/handoff --report $(RELEASE_REPORTS)/views.rpt

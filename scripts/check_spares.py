@@ -1,7 +1,10 @@
 #!/usr/bin/env python3
 """Hold the spare cells of a placed or routed mmse DEF to their plan.
 
-Usage: check_spares.py FLOORPLAN_DEF LAYOUT_DEF
+Usage: check_spares.py [--fixed] FLOORPLAN_DEF LAYOUT_DEF
+
+--fixed is for a layout that carries a metal fix. The spares that the fix
+uses are listed and held to the fix's rules, and the others to the plan.
 
 Exits 1 on any miss, and on a file that is missing or can't be read.
 """
@@ -14,7 +17,7 @@ from pathlib import Path
 import numpy as np
 
 import check_floorplan
-from check_floorplan import MACRO, MACRO_HALO, Def, check, miss, unescape
+from check_floorplan import MACRO, MACRO_HALO, Def, check, miss, passed, unescape
 
 # Cell and Vt flavour of every role in a group
 ROLES = {
@@ -35,6 +38,7 @@ ROLES = {
     "tielo": ("TIELOx1", "R"),
 }
 SPARE_NAME = re.compile(r"spare_g(\d{3})_(\w+)")
+TIE_NAME = re.compile(r"spare_g\d{3}_tie")
 
 GRID_X_PITCH = 16.0
 GRID_X_COUNT = 12
@@ -222,28 +226,41 @@ def check_grid(floorplan, regions, sizes, complete):
     return len(taken), len(control)
 
 
-def check_ties(layout, groups, pins, inputs):
-    # Keep only real terminals, because routed nets also list wire points in brackets.
-    nets = {net: [(inst, pin) for inst, pin in terms if inst == "PIN" or inst in layout.components]
-            for net, terms in layout.nets.items()}
-    net_of = {}
-    for net, terms in nets.items():
-        for term in terms:
-            net_of.setdefault(term, []).append(net)
+class Netlist:
+    """Terminals of the layout's nets and the direction of each"""
 
-    def direction(inst, pin):
+    def __init__(self, layout, pins, inputs):
+        self.layout, self.pins, self.inputs = layout, pins, inputs
+
+        # Keep only real terminals, because routed nets also list wire points in brackets.
+        self.nets = {net: [(inst, pin) for inst, pin in terms if inst == "PIN" or inst in layout.components]
+                     for net, terms in layout.nets.items()}
+        self.net_of = {}
+        for net, terms in self.nets.items():
+            for term in terms:
+                self.net_of.setdefault(term, []).append(net)
+
+    def direction(self, inst, pin):
         if inst == "PIN":
-            return "INPUT_PORT" if pin in inputs else "PORT"
-        return pins.get(layout.components[inst][0], {}).get(pin)
+            return "INPUT_PORT" if pin in self.inputs else "PORT"
+        return self.pins.get(self.layout.components[inst][0], {}).get(pin)
 
-    def drivers(net):
-        return [(inst, pin) for inst, pin in nets[net] if direction(inst, pin) in ("OUTPUT", "INPUT_PORT")]
+    def drivers(self, net):
+        return [(inst, pin) for inst, pin in self.nets[net] if self.direction(inst, pin) in ("OUTPUT", "INPUT_PORT")]
 
-    def driven_clock(attached):
+    def loads(self, net):
+        return [(inst, pin) for inst, pin in self.nets[net] if self.direction(inst, pin) in ("INPUT", "PORT")]
+
+    def driven_clock(self, attached):
         if len(attached) != 1 or attached[0].startswith("spare_"):
             return False
-        sources = drivers(attached[0])
-        return len(sources) == 1 and (sources[0][0] == "PIN" or not layout.components[sources[0][0]][0].startswith("TIELO"))
+        sources = self.drivers(attached[0])
+        return len(sources) == 1 and (sources[0][0] == "PIN" or not self.layout.components[sources[0][0]][0].startswith("TIELO"))
+
+
+def check_ties(layout, groups, pins, inputs):
+    netlist = Netlist(layout, pins, inputs)
+    nets, net_of, drivers, driven_clock = netlist.nets, netlist.net_of, netlist.drivers, netlist.driven_clock
 
     known = {f"spare_g{number}_tie" for number in groups}
     strangers = sorted(net for net in nets if net.startswith("spare_") and net not in known)
@@ -292,6 +309,136 @@ def check_ties(layout, groups, pins, inputs):
           + (f"; {len(bad_clocks)} not: {bad_clocks[:5]}" if bad_clocks else ""))
 
 
+def fix_pins(role, master, pins):
+    """Signal pins of a spare, the flop's clock aside, which stays on the tree"""
+    return [(pin, kind) for pin, kind in pins.get(master, {}).items()
+            if kind in ("INPUT", "OUTPUT") and not (role == "flop" and pin == "CLK")]
+
+
+def find_used(netlist, groups, pins):
+    used = {}
+    for number, cells in sorted(groups.items()):
+        tie = f"spare_g{number}_tie"
+        members = {name for name, *_ in cells.values()}
+        for role, (name, master, *_) in cells.items():
+            attached = {pin: netlist.net_of.get((name, pin), []) for pin, _ in fix_pins(role, master, pins)}
+
+            # The TIELO always drives the tie net, so it counts as used only
+            # when that net also reaches beyond the inputs of its own group.
+            if role == "tielo":
+                beyond = [term for net in attached.get("L", []) for term in netlist.nets[net]
+                          if term != (name, "L") and not (term[0] in members and netlist.direction(*term) == "INPUT")]
+                taken = bool(beyond)
+            else:
+                taken = any(net != tie for on in attached.values() for net in on)
+            if taken:
+                used[name] = (number, role, master)
+    return used
+
+
+def check_fixed_ties(layout, groups, pins, inputs):
+    netlist = Netlist(layout, pins, inputs)
+    nets, net_of = netlist.nets, netlist.net_of
+    tie_nets = {net for net in nets if TIE_NAME.fullmatch(net)}
+
+    # Nets of a fix may be named after its spares, so only an unknown group is wrong.
+    strangers = sorted(net for net in nets if net.startswith("spare_")
+                       and ((found := SPARE_NAME.fullmatch(net)) is None or found[1] not in groups))
+    check(not strangers, "no spare net of an unknown group" + (f" ({len(strangers)}: {strangers[:5]})" if strangers else ""))
+
+    # Used spares
+    used = find_used(netlist, groups, pins)
+    order = list(ROLES)
+    for name, (number, role, master) in sorted(used.items(), key=lambda item: (item[1][0], order.index(item[1][1]))):
+        on = [f"{pin}={' and '.join(net_of.get((name, pin), [])) or 'open'}"
+              for pin, kind in pins.get(master, {}).items() if kind in ("INPUT", "OUTPUT")]
+        print(f"used  g{number} {role:7} {master:20} {name}: {' '.join(on)}")
+    total = sum(len(cells) for cells in groups.values())
+    touched = sorted({number for number, *_ in used.values()})
+    if used:
+        passed(f"{len(used)} spares used in {len(touched)} group{'s' if len(touched) > 1 else ''}"
+               f" ({', '.join(f'g{number}' for number in touched)}), {total - len(used)} unused")
+    else:
+        miss(f"no spare is used, so the layout carries no fix on the spares; {total} unused")
+
+    bad_ties = 0
+    wrong_inputs, used_outputs, bad_clocks, tied_inputs, bad_outputs = [], [], [], [], []
+    for number, cells in sorted(groups.items()):
+        tie = f"spare_g{number}_tie"
+        members = {name for name, *_ in cells.values()}
+        if tie not in nets:
+            miss(f"tie net {tie} missing")
+            bad_ties += 1
+            continue
+        terms = nets[tie]
+        faults = []
+        if netlist.drivers(tie) != [(f"spare_g{number}_tielo", "L")]:
+            faults.append(f"driven by {['/'.join(term) for term in netlist.drivers(tie)]}, not spare_g{number}_tielo/L alone")
+        outside = ["/".join(term) for term in terms if term[0].startswith("spare_") and term[0] not in members]
+        if outside:
+            faults.append(f"reaches {outside[:5]} outside its group")
+        for role, (name, master, *_) in cells.items():
+            if name in used:
+                continue
+            for pin, kind in fix_pins(role, master, pins):
+                if kind == "INPUT" and (name, pin) not in terms:
+                    faults.append(f"misses input {name}/{pin}")
+        if faults:
+            miss(f"tie net {tie} {'; '.join(faults)}")
+            bad_ties += 1
+
+        for role, (name, master, *_) in cells.items():
+            for pin, kind in pins.get(master, {}).items():
+                attached = net_of.get((name, pin), [])
+                if role == "flop" and pin == "CLK":
+                    if not netlist.driven_clock(attached):
+                        bad_clocks.append(f"{name}/CLK on {attached or 'no net'}")
+                elif kind == "INPUT" and name not in used:
+                    if attached != [tie]:
+                        wrong_inputs.append(f"{name}/{pin} on {attached or 'no net'}")
+                elif kind == "INPUT":
+                    if not attached:
+                        tied_inputs.append(f"{name}/{pin} open")
+                    elif len(attached) > 1:
+                        tied_inputs.append(f"{name}/{pin} on several nets ({' and '.join(attached)})")
+                    elif attached[0] in tie_nets:
+                        tied_inputs.append(f"{name}/{pin} on tie net {attached[0]}")
+                elif kind == "OUTPUT" and name not in used:
+                    if role != "tielo" and attached:
+                        used_outputs.append(f"{name}/{pin} on {attached}")
+                elif kind == "OUTPUT":
+                    if not attached:
+                        bad_outputs.append(f"{name}/{pin} open, driving nothing")
+                    for net in attached:
+                        if not netlist.loads(net):
+                            bad_outputs.append(f"{name}/{pin} on {net}, which has no load")
+                        others = [term for term in netlist.drivers(net) if term != (name, pin)]
+                        if others:
+                            bad_outputs.append(f"{name}/{pin} on {net} beside driver {'/'.join(others[0])}")
+
+    check(bad_ties == 0, f"{len(groups) - bad_ties} of {len(groups)} tie nets driven by their own TIELOx1 alone and"
+          " holding every input of their group's unused spares but the flop's CLK, and no spare of another group")
+    check(not wrong_inputs, "every input of an unused spare on its own tie net alone"
+          + (f"; {len(wrong_inputs)} not: {wrong_inputs[:5]}" if wrong_inputs else ""))
+    check(not used_outputs, "every output of an unused spare open" + (f"; {len(used_outputs)} not: {used_outputs[:5]}" if used_outputs else ""))
+    check(not tied_inputs, "every input of a used spare on one net, and on no spare tie net"
+          + (f"; {len(tied_inputs)} not: {', '.join(tied_inputs[:5])}" if tied_inputs else ""))
+    check(not bad_outputs, "every output of a used spare driving at least one load, with no other driver"
+          + (f"; {len(bad_outputs)} not: {', '.join(bad_outputs[:5])}" if bad_outputs else ""))
+    check(not bad_clocks, "every spare flop's CLK on a driven net that is not a tie"
+          + (f"; {len(bad_clocks)} not: {bad_clocks[:5]}" if bad_clocks else ""))
+    return used
+
+
+def nearest_distance(cells, spares):
+    nearest = np.empty(len(cells))
+    for start in range(0, len(cells), 20000):
+        chunk = cells[start:start + 20000]
+        distance = np.abs(chunk[:, None, 0] - spares[None, :, 0]) + np.abs(chunk[:, None, 1] - spares[None, :, 1])
+        nearest[start:start + 20000] = distance.min(axis=1)
+    return nearest
+
+
 def check_reach(layout):
     names, spots, unplaced = [], [], 0
     for name, (master, x, y, _) in layout.components.items():
@@ -305,7 +452,7 @@ def check_reach(layout):
     check(unplaced == 0, f"{len(names)} standard cells placed" + (f", {unplaced} not, and they are left out of the distances" if unplaced else ""))
     if not spots:
         miss("no standard cells, so the distance to the spares is not checked")
-        return
+        return None
     cells = np.array(spots)
 
     by_role = {role: [] for role in ROLES}
@@ -319,17 +466,30 @@ def check_reach(layout):
         if len(spares) == 0:
             miss(f"{role}: no placed spare, so every cell is out of reach")
             continue
-        nearest = np.empty(len(cells))
-        for start in range(0, len(cells), 20000):
-            chunk = cells[start:start + 20000]
-            distance = np.abs(chunk[:, None, 0] - spares[None, :, 0]) + np.abs(chunk[:, None, 1] - spares[None, :, 1])
-            nearest[start:start + 20000] = distance.min(axis=1)
+        nearest = nearest_distance(cells, spares)
         far = int(nearest.argmax())
         check(nearest[far] <= REACH, f"{role}: farthest cell {nearest[far]:.2f} um from a spare (limit {REACH:.0f} um),"
               f" {names[far]} at ({cells[far][0]:.2f}, {cells[far][1]:.2f})")
+    return cells
 
 
-def check_layout(floorplan_path, layout_path, floorplan, layout, sizes):
+def report_unused_reach(layout, used, cells):
+    """What a further fix can still reach, given as information with no limit"""
+    by_role = {role: [] for role in ROLES}
+    for name, (_, x, y, _) in layout.components.items():
+        found = SPARE_NAME.fullmatch(name)
+        if found and found[2] in ROLES and x is not None and name not in used:
+            by_role[found[2]].append((x, y))
+    parts = []
+    for role, spots in by_role.items():
+        if spots:
+            parts.append(f"{role} {nearest_distance(cells, np.array(spots)).max():.2f}")
+        else:
+            parts.append(f"{role} none left")
+    print(f"info  farthest cell from an unused spare, by role, in um (no limit): {', '.join(parts)}")
+
+
+def check_layout(floorplan_path, layout_path, floorplan, layout, sizes, fixed=False):
     """The spare checks, printing into and counting with check_floorplan's misses"""
     try:
         pins = master_pins()
@@ -348,8 +508,13 @@ def check_layout(floorplan_path, layout_path, floorplan, layout, sizes):
     groups, complete = collect_groups(layout, status, sizes)
     check_shapes(layout, sizes, groups, complete)
     counts = check_grid(floorplan, regions, sizes, complete)
-    check_ties(layout, groups, pins, inputs)
-    check_reach(layout)
+    if fixed:
+        used = check_fixed_ties(layout, groups, pins, inputs)
+    else:
+        check_ties(layout, groups, pins, inputs)
+    cells = check_reach(layout)
+    if fixed and cells is not None:
+        report_unused_reach(layout, used, cells)
 
     spares = [master for name, (master, *_) in layout.components.items() if name.startswith("spare_")]
     unknown = sorted({master for master in spares if master not in sizes})
@@ -362,17 +527,21 @@ def check_layout(floorplan_path, layout_path, floorplan, layout, sizes):
 
 
 def main():
-    if len(sys.argv) != 3:
+    arguments = sys.argv[1:]
+    fixed = arguments[:1] == ["--fixed"]
+    if fixed:
+        arguments = arguments[1:]
+    if len(arguments) != 2 or any(argument.startswith("-") for argument in arguments):
         print(__doc__)
         return 1
     try:
         sizes = check_floorplan.master_sizes()
-        floorplan = Def(sys.argv[1])
-        layout = Def(sys.argv[2])
+        floorplan = Def(arguments[0])
+        layout = Def(arguments[1])
     except (OSError, TypeError, ValueError) as error:
         print(f"MISS  can't read the inputs: {error}")
         return 1
-    check_layout(sys.argv[1], sys.argv[2], floorplan, layout, sizes)
+    check_layout(arguments[0], arguments[1], floorplan, layout, sizes, fixed)
     misses = check_floorplan.misses
     print(f"{'FAIL' if misses else 'PASS'}: {len(misses)} misses")
     return 1 if misses else 0

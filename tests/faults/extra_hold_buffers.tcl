@@ -1,5 +1,9 @@
 # deliberate test bug: 120 extra hold buffers hang on the in_data[0] port net of the final database
-set database build/mmse/final.odb
+set build build/mmse
+if {[info exists env(MMSE_BUILD)]} {
+    set build $env(MMSE_BUILD)
+}
+set database $build/final.odb
 if {![file exists $database]} {
     puts "fault not planted: no $database"
     exit 1
@@ -20,5 +24,9 @@ for {set i 0} {$i < 120} {incr i} {
     $inst setLocation [$box xMax] [$box yMin]
     $inst setPlacementStatus PLACED
 }
-write_db $database
+
+# The damaged copy replaces the database by a rename, so a linked or
+# hard-linked original is never written through.
+write_db $database.fault
+file rename -force $database.fault $database
 puts "planted 120 hold buffers on in_data\[0\]"
