@@ -33,3 +33,20 @@ mmse_eco1,setup_slack_ns,0.013679
 mmse_eco1,synth_cells,89315
 mmse_eco1,timed_endpoints,68940
 mmse_eco1,wire_length_um,987053
+mmse_release,bench_steady_from_ns,8416.35
+mmse_release,bench_steady_to_ns,47063.4
+mmse_release,bench_subband_cycles,2384
+mmse_release,bench_waiting_subbands_max,3
+mmse_release,cell_area_um2,15495.6
+mmse_release,core_area_um2,29564.7
+mmse_release,die_area_um2,31078.7
+mmse_release,excepted_endpoints,684
+mmse_release,exceptions,18
+mmse_release,hold_slack_ns,0.006734
+mmse_release,max_delays_ns,10.8138
+mmse_release,period_ns,0.8138
+mmse_release,power_mw,106.864
+mmse_release,setup_slack_ns,0.025569
+mmse_release,synth_cells,89603
+mmse_release,timed_endpoints,69000
+mmse_release,wire_length_um,987784
