@@ -61,7 +61,7 @@ $(RELEASE_STAMPS)/synth-$(RELEASE_SYNTH_HASH): $(RELEASE_STAMPS)/rtl-$(RELEASE_R
 # 1.3 database for the checks and the final views.
 RELEASE_FIX := eco/release_register/fix.v
 RELEASE_LAYOUT_INPUTS := $(ROUTE_COMMON) $(RELEASE_FIX) flow/release_connect.tcl flow/release_route.tcl flow/release_finish.tcl \
-	tools/changed_outputs.py tools/equiv.py tools/eco_tools.mk flow/merge_gds.py flow/picture.tcl
+	tools/changed_outputs.py tools/equiv.py tools/eco_tools.mk flow/merge_gds.py flow/picture.tcl flow/eco_release.mk
 RELEASE_LAYOUT_HASH := $(call chain_hash,$(RELEASE_SYNTH_HASH) $(SYNTH_HASH) $(FINISH_HASH),$(RELEASE_LAYOUT_INPUTS))
 
 # One step of the fix: $(call release_step,SCRIPT,LOG)
@@ -85,6 +85,8 @@ $(RELEASE_STAMPS)/layout-$(RELEASE_LAYOUT_HASH): $(RELEASE_STAMPS)/synth-$(RELEA
 	@$(call release_step,flow/release_route.tcl,route)
 	@grep -h "^Fix window\|^Held nets" $(RELEASE_LOGS)/route.log
 	@$(call release_step,flow/release_finish.tcl,finish)
+	@# A metal fix keeps the scan chains of 1.3.
+	cp $(REPORTS)/scan_chains.rpt $(RELEASE_REPORTS)/scan_chains.rpt
 	@grep -h "^Routes replayed\|^Fix wires\|^Router violations\|^Antenna violations" $(RELEASE_LOGS)/finish.log
 	@$(call require_release_clean)
 	@for mode in func shift; do \
@@ -138,7 +140,7 @@ release-xprop: release-rtl
 	tests/xprop/run.sh $(RELEASE_SOURCE)/rtl
 
 release-scan: release-layout
-	SCAN_WORK=$(RELEASE_BUILD)/scan tests/scan/run.sh $(RELEASE_BUILD)/final.v $(REPORTS)/scan_chains.rpt
+	SCAN_WORK=$(RELEASE_BUILD)/scan tests/scan/run.sh $(RELEASE_BUILD)/final.v $(RELEASE_REPORTS)/scan_chains.rpt
 
 release-rotation: release-rtl
 	ROTATION_WORK=$(RELEASE_BUILD)/rotation tests/rotation/run.sh $(RELEASE_SOURCE)/rtl

@@ -89,7 +89,7 @@ says = "unknown samples of"
 [[fault]]
 name = "release_scan_flop_no_clock"
 build = "python3 tests/faults/scan_flop_no_clock.py build/mmse_release"
-needs = ["build/mmse_release/final.v", "build/mmse/reports/scan_chains.rpt"]
+needs = ["build/mmse_release/final.v", "build/mmse_release/reports/scan_chains.rpt"]
 command = "make release-scan"
 says = "Scan shift: FAIL: 1 of 8 chains wrong"
 
