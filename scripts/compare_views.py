@@ -393,8 +393,9 @@ def compare_model(name, old_path, new_path, say):
         if key not in old_items or key not in new_items:
             kind, apb, _ = old_items.get(key) or new_items.get(key)
             change = "removed" if key in old_items else "added"
-            # An APB arc may come or go, a pin or a non-APB arc may not.
-            allowed = apb and kind == "arc"
+            # An APB arc or pin attribute may come or go. A pin, whose
+            # direction comes and goes with it, or a non-APB item may not.
+            allowed = apb and (kind == "arc" or key[-1] != "direction")
             say(f"  {'APB  ' if apb else 'OTHER'} {describe(key)} {change}")
             faults += not allowed
             if kind == "arc":
