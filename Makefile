@@ -11,23 +11,31 @@ include flow/handoff.mk
 include flow/frozen_start.mk
 include flow/eco_release.mk
 
-.PHONY: ci ci-rtl ci-layout model cases bench function xprop rotation wrap power-use power-groups hold-buffers early routed scan equiv vt-mix clock-report signoff \
+.PHONY: ci ci-rtl ci-layout ci-fix model cases bench function xprop rotation wrap power-use power-groups hold-buffers early routed scan equiv vt-mix clock-report signoff \
 	floorplan-picture timing-excerpt check-floorplan check-spares plant-extra-hold-buffers macro-slack equiv-routed
 
-# What CI runs on every landing: the model, then the checks on the RTL on
-# CPUs 8 to 14 beside the layout of 1.3 and its metal fix on CPUs 0 to 7,
-# then equivalence of the last netlist, the fix's, with the patched RTL. The
-# patched copies are made first, since both sides read them.
+# What CI runs on every landing: the model, then the checks on the patched
+# RTL and bench on CPUs 8 to 14 beside the layout of 1.3 and its metal fix on
+# CPUs 0 to 7. The early checks run beside the clock tree and routing, and
+# the routed checks of 1.3 beside the fix and the proof of the fixed netlist
+# against the patched RTL, which takes CPUs 8 to 11 once the RTL side is done.
+# The bench, mutants and coverage of the unpatched RTL with the locked bench
+# run in make signoff only, since the patched copies hold both.
 ci: model
 	$(MAKE) --no-print-directory release-rtl release-bench
 	$(MAKE) --no-print-directory -j2 -Orecurse ci-rtl ci-layout
-	$(MAKE) --no-print-directory release-equiv
 
 ci-rtl:
-	taskset -c 8-14 $(MAKE) --no-print-directory function release-bench-run xprop rotation wrap
+	taskset -c 8-14 $(MAKE) --no-print-directory release-function xprop rotation wrap
 
 ci-layout:
-	taskset -c 0-7 $(MAKE) --no-print-directory place early routed scan check-spares release-layout release-check-spares
+	taskset -c 0-7 $(MAKE) --no-print-directory place
+	taskset -c 0-7 $(MAKE) --no-print-directory -j2 -Orecurse early finish
+	taskset -c 0-7 $(MAKE) --no-print-directory -j2 -Orecurse routed ci-fix
+
+ci-fix:
+	$(MAKE) --no-print-directory scan check-spares release-layout release-check-spares
+	$(MAKE) --no-print-directory EQUIV_CPUS=8-11 release-equiv
 
 # Reference model self-test and the bench vectors it writes
 model:
