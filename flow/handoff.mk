@@ -67,7 +67,7 @@ define handoff_views
 endef
 
 # The views of release 1.4, the metal fix, and those of release 1.3
-.PHONY: handoff handoff-1.3 compare-views
+.PHONY: handoff handoff-1.3 compare-views compare-views-fault
 handoff: HANDOFF_SOURCE = $(RELEASE_BUILD)
 handoff: HANDOFF_DIR = $(RELEASE_BUILD)/handoff
 handoff: release-layout
@@ -83,3 +83,11 @@ compare-views:
 	@test -f $(MMSE_BUILD)/handoff/manifest.json || { echo "no views of 1.3: make handoff-1.3"; exit 1; }
 	@test -f $(RELEASE_BUILD)/handoff/manifest.json || { echo "no views of 1.4: make handoff"; exit 1; }
 	python3 scripts/compare_views.py $(MMSE_BUILD)/handoff $(RELEASE_BUILD)/handoff --report $(RELEASE_REPORTS)/views.rpt
+
+# The comparison seen to fail: copies of the 1.4 views with one value of a
+# non-APB arc 1 ps larger, a non-APB pin's direction removed and an APB
+# pin's direction removed must each fail, and an unchanged copy must pass
+compare-views-fault:
+	@test -f $(MMSE_BUILD)/handoff/manifest.json || { echo "no views of 1.3: make handoff-1.3"; exit 1; }
+	@test -f $(RELEASE_BUILD)/handoff/manifest.json || { echo "no views of 1.4: make handoff"; exit 1; }
+	python3 tests/faults/view_change.py $(MMSE_BUILD)/handoff $(RELEASE_BUILD)/handoff $(BUILD)/view_faults
