@@ -681,12 +681,18 @@ No fix was tried on a layout.
        left out by name, a spare that a later fix uses drops out too, and a
        wrong fix would pass.
      - high
-     - A metal fix renames the spares that it uses in its netlist, so only
-       unused spares stay outside the comparison, and its equivalence runs
+     - Equivalence pairs registers and compares the logic between them, so
+       a used spare takes part in the comparison under any name, and a wrong
+       fix fails it. A metal fix keeps the names of the spares that it uses,
+       since sign-off's ``base_layers`` compares cells by name and a renamed
+       spare would read as a cell removed and one added. The row first said
+       that the used spares are renamed (K2), and its equivalence runs
        against the patched RTL.
      - sign-off's equiv and rtl checks and ``make equiv`` on the routed
-       netlist of 1.3
-     - closed, runs 20 and 21: all pass with no entry for the spares
+       netlist of 1.3; sign-off's equiv, rtl and frozen checks on the fix of
+       1.4
+     - closed, runs 20 and 21: all pass with no entry for the spares; run
+       23: the fix passes with its used spares under their names
    * - J4
      - The 0x024 register is known before the base layers freeze, yet it is
        built from spares, and it takes every NAND2 and NOR2 of the three
@@ -788,3 +794,168 @@ No fix was tried on a layout.
      - The specification gives about 1 uW a flop.
      - sign-off power of release 1.3
      - closed, run 21: 106.9 mW against 106.4 mW in 1.2
+
+Review of release 1.3
+---------------------
+
+Release 1.3 as handed off was read against the requirements and its own
+record once more. Rows K1 to K3 are the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 29 20 8
+
+   * - row
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run that covers it
+     - status
+   * - K1
+     - Sign-off's register-clock skew grew from 27.8 ps in 1.2 to 34.7 ps in
+       1.3, and the record named the spare flops as the likely cause without
+       tracing it.
+     - low
+     - Traced with ``scripts/clock_spread.tcl`` on the final layouts at SS.
+       The arrivals at the ``clk`` registers spread over 27.8 ps in 1.2 and
+       38.0 ps in 1.3, and over 33.9 ps in 1.3 without its 103 spare flops
+       on ``clk``. The latest register of 1.3 is ``spare_g039_flop`` (310.8
+       ps, 4.1 ps after the latest data register), so the spare flops add
+       about 4 ps at the late end. The other 6 ps come from the data
+       registers' own arrivals, which moved by up to 4.3 ps at the late end
+       and 1.8 ps at the early end when legalization made room for the
+       groups. Every spare flop is clocked within 5.6 ps of the mean of the
+       registers on its leaf net (``spare_g038_flop``, +5.6 ps against the 28
+       registers of ``clknet_leaf_34_clk``), so a fix that uses a spare flop
+       sees the skew of its leaf and no more. No change to the base.
+     - ``scripts/clock_spread.tcl`` on the final layouts of 1.2, 1.3 and 1.4
+     - closed, traced (run 23)
+   * - K2
+     - The specification said that a metal fix renames the spares that it
+       uses (J3), but sign-off's structure and equivalence took the spares
+       with no entry, and ``base_layers`` compares cells.
+     - medium
+     - Names are kept. The specification (section Metal fix of release 1.4)
+       says why, and row J3 is corrected.
+     - the fix's sign-off: frozen ``base_layers``, equiv and rtl
+     - closed, run 23: ``base_layers`` 0 changes, equiv and rtl pass
+   * - K3
+     - The spare plan's delay figures (J1, J2, and 0.5 ns on the APB arc)
+       were estimates from the kit's tables, with no metal fix tried.
+     - medium
+     - The fix of release 1.4 measures them. Its 29 nets hold 332 um of wire,
+       the longest 23.3 um (``net7568``, the buffered ``apb_pwrite``), and its
+       gates sit 5 to 19 um from the pins that they serve. The worst APB
+       arcs at SS lost 72 to 112 ps of slack (``apb_prdata[8]`` from 1,526
+       to 1,436 ps), where the plan allowed 500 ps, and their hold at FF
+       rose by 6 to 24 ps. Four or five gate levels with up to 23 um of
+       wire each cost about 18 to 28 ps a level, in line with J2's 30 ps a
+       gate at 5 um and well under its 66 to 76 ps at the 25 um bound.
+     - ``scripts/apb_arcs.tcl`` on the final layouts of 1.3 and 1.4,
+       ``build/mmse_release/reports/release_wires.rpt``
+     - closed, run 23
+
+Release 1.4: metal fix
+----------------------
+
+The plan of the fix (*Markermeer-MMSE specification*, section Metal fix of
+release 1.4, in its first form with 18 cells, and the fix netlist) was
+reviewed from the requirements, the specification, the interface and the
+plan alone. The reviewer worked the decode through gate by gate for every
+word, read and write, with and without an access phase, tied each used
+input in turn, and recomputed the arcs from the kit's tables at SS and FF.
+Rows L1 to L8 are the findings. The decode matched the interface in every
+case, and so did the 14-cell fix that followed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 29 20 8
+
+   * - row
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run that covers it
+     - status
+   * - L1
+     - A tie cut on the wrong pin (``spare_g098_nor2_1/A`` for
+       ``spare_g098_nor2_0/A``) leaves every output right, so equivalence
+       passes while the cut pin floats. A used input cut and left open
+       could pass too.
+     - medium
+     - The spare check of a fixed layout holds every input of an unused
+       spare on its own tie net and every input of a used spare on one
+       signal net, so a floating pin of either kind fails it. The fix stage
+       cuts only pins that it then connects, in one step.
+     - ``make release-check-spares`` and its planted fault
+     - closed, run 23
+   * - L2
+     - Nothing checked the patched RTL against the interface. A patch that
+       decoded the byte address 0x024 as a word, with a fix to match, would
+       pass equivalence.
+     - medium
+     - The bench patch of the fix adds the RELEASE cases of the interface:
+       reads of 0x024 to 0x027, a write ignored, 0x028 and up still an
+       error, and reads after each reset alone, in mid-traffic and in the
+       first access phase after each reset.
+     - the fix's bench, gate-level runs on its netlists
+     - closed, run 24
+   * - L3
+     - The plan told the SoC it gets new timing models and the same
+       abstract, but the netlist, the GDS and the parasitics change too, and
+       the abstract's sameness was not shown.
+     - medium
+     - The specification lists every view that is re-issued. The LEF of 1.4
+       is compared with 1.3's and the models arc by arc.
+     - ``make handoff`` and ``make compare-views``
+     - closed, run 25
+   * - L4
+     - M1 was on the list of masks to re-make, though the plan's routes add
+       no M1 shape, and M1 was outside the frozen layers.
+     - medium
+     - The GDS comparison lists the layers that differ: M2 to M4 and V1 to
+       V3, with M1 unchanged, because the new vias land on the cells' own
+       M1 pins. The mask check now fails on any other layer, M1 included.
+       Sign-off's frozen check with M1 listed counted the 28 new vias from
+       M1 to M2 as M1 changes, so M1 stays off its list and the mask check
+       holds it.
+     - ``make release-masks`` with its planted fault; sign-off's frozen
+       check with M1 (tried once)
+     - closed, run 23
+   * - L5
+     - The plan named the path from an address bit as the longest new one.
+       The path from the 1.3 ``apb_pslverr`` logic through the fix is
+       longer, since it comes after the whole 1.3 decode.
+     - low
+     - The specification names both paths, and the record gives the
+       measured arcs.
+     - ``scripts/apb_arcs.tcl``
+     - closed, run 23
+   * - L6
+     - Two cells of the 18 (both bits 2 and 5) decided nothing: among the
+       words with bits 3, 4 and 6 to 11 clear only 0x024 is unmapped, so
+       ``both_2_5`` left on its tie changed no output, and equivalence
+       could not see a fault there.
+     - low
+     - The fix drops bits 2 and 5 and takes the error term from the 1.3
+       ``apb_pslverr`` directly: 14 cells, every input of which decides an
+       output.
+     - equivalence of the fixed netlist with the patched RTL
+     - closed, run 23
+   * - L7
+     - The fix netlist names every cell RVT, but the three groups hold only
+       three RVT ``nor2`` and the fix needs six.
+     - low
+     - The stage takes the nearest free spare of the same function in
+       either flavour, and its report names the cell that each gate took.
+       The specification says so.
+     - the stage's report, ``make release-vt-mix``
+     - closed, run 23
+   * - L8
+     - Section Planned use gave 17 cells and 0.5 ns, the first fix 18 cells.
+     - low
+     - Planned use keeps the estimate made before the fix and points to the
+       14 cells of release 1.4.
+     - statement
+     - closed, by statement
+

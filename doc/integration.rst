@@ -8,9 +8,31 @@ registers and their behaviour are specified in *Markermeer-MMSE interface*.
 
 Every figure below is of release 1.3 and comes from whole sign-off run 22 of
 ``runs/`` (``make signoff`` on a clean clone) or from ``make handoff`` on the
-same routed database, unless the text names another run. Figures marked
+same routed database, unless the text names another run. Release 1.4 keeps
+them, since it changes no cell, and the figures of its own section come from
+runs 23 and 27. Figures marked
 (est.) rest on the register files' typical-only timing view, or on their
 power, which is only what their view and the limits state.
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with the read-only register RELEASE at 0x024,
+which reads 0x00000104, made in the metal and via layers alone (see the
+*Markermeer-MMSE specification*, section Metal fix of release 1.4). Every
+cell, tap and filler of 1.3 stays where it is, and 14 spare cells of three
+groups beside the APB logic carry the new logic. The SoC re-makes the masks
+of M2, M3, M4, V1, V2 and V3 and keeps every other mask of 1.3. The abstract
+is that of 1.3. The layout, the netlist, the parasitics and the timing
+models are new, and the models differ from those of 1.3 only on the arcs of
+the APB ports: the arcs into ``apb_prdata`` and ``apb_pslverr`` are up to
+112 ps longer at SS, with more than 1.4 ns of their 2 ns still in hand. The
+SoC's LVS and gate-level runs take the 1.4 netlist.
+
+Software reads RELEASE once after reset. Releases 1.0 to 1.3 answer a read
+of 0x024 with 0 and ``apb_pslverr`` at 1, and release 1.4 with 0x00000104
+(major 1 in bits 15:8, minor 4 in bits 7:0) and ``apb_pslverr`` at 0. A
+later release that keeps this register changes its value.
 
 Release 1.3
 -----------
@@ -39,8 +61,8 @@ location, so a 1.1 pattern does not fit 1.2 (see Test).
 
 Release 1.1 added the read-only register FIRST_FAULT at 0x020. Software that
 must run on 1.0 as well can read 0x020 once after reset: release 1.0 answers
-with ``apb_pslverr`` at 1, releases 1.1 to 1.3 without it. Releases 1.1, 1.2
-and 1.3 cannot be told apart by software.
+with ``apb_pslverr`` at 1, later releases without it. Releases 1.1, 1.2 and
+1.3 cannot be told apart by software, and 1.4 answers at 0x024.
 
 Views
 -----

@@ -5,10 +5,15 @@ One row for each run that decided something. Timing is at the slow corner
 (SS) in ``func`` with 5% derates and the setup uncertainty. Placement times
 with ideal clocks and estimated wires. Area is the standard-cell area of the
 scan netlist without the 15 register files (4,213 um2). Hold is at the fast
-corner (FF). Runs 5 to 13, 15 to 17 and 20 to 22 give sign-off's own
+corner (FF). Runs 5 to 13, 15 to 17, 20 to 25 and 27 give sign-off's own
 figures, with its extraction, and run 14 the flow's own on the routed block
 before its ECO stage failed; runs 18 and 19 stopped at the clock report,
-and the global-route overflow of run 5 was not kept (n/k).
+and the global-route overflow of run 5 was not kept (n/k). Runs 23 to 25
+and 27 are of the metal fix of release 1.4, on the RTL of ``0a17e58`` with
+the patch of ``eco/release_register`` (patched). A metal fix has no global
+route, so its overflow is n/a. Run 26, a sign-off of the fix on a copy of
+run 25's build, was cut off with the machine before its verdict and has no
+row (`whole sign-off`_).
 
 =====  ==========================  ============  ========  ==========  ========  ========  =====  ===========  ==========
 run    record                      stage         WNS ps    TNS ps      hold ps   overflow  DRC    area um2     RTL commit
@@ -35,6 +40,10 @@ run    record                      stage         WNS ps    TNS ps      hold ps  
 20     `spare cells`_              sign-off      +13.2     0           6.9       5         n/a    15,495       0a17e58
 21     `spare cells`_              sign-off      +25.6     0           6.7       5         n/a    15,496       0a17e58
 22     `whole sign-off`_           sign-off      +25.6     0           6.7       5         0      15,496       0a17e58
+23     `release register ECO`_     sign-off      +25.6     0           6.7       n/a       0      15,496       patched
+24     `release register ECO`_     sign-off      +25.6     0           6.7       n/a       n/a    15,496       patched
+25     `whole sign-off`_           sign-off      +25.6     0           6.7       n/a       0      15,496       patched
+27     `whole sign-off`_           sign-off      +25.6     0           6.7       n/a       0      15,496       patched
 =====  ==========================  ============  ========  ==========  ========  ========  =====  ===========  ==========
 
 .. _first placement: first_placement.rst
@@ -45,6 +54,7 @@ run    record                      stage         WNS ps    TNS ps      hold ps  
 .. _FIRST_FAULT ECO: first_fault_eco.rst
 .. _gated macro clocks: gated_macro_clocks.rst
 .. _spare cells: spare_cells.rst
+.. _release register ECO: release_register_eco.rst
 
 The hold buffers on the input ports of release 1.0 are traced in
 `port hold repair`_, and the power by group of release 1.1 and the register
@@ -52,12 +62,17 @@ files' port use are in `power breakdown`_. Runs 14 and 15 were stage runs of
 the flow with sign-off's ``--only`` checks on run 15, and run 16 renewed
 ``signoff.csv`` with ``--record``. Runs 18 to 21 were stage runs of the 1.3
 flow, with sign-off's ``--only`` checks on runs 20 and 21, and run 21
-renewed ``signoff.csv`` with ``--record``.
+renewed ``signoff.csv`` with ``--record``. Runs 23 and 24 were stage runs of
+the fix of 1.4 with sign-off's ``--only`` checks, and run 24 wrote the rows
+of ``mmse_release`` with ``--record``. Runs 25 and 27 were whole runs of
+``make signoff`` over releases 1.3 and 1.4; their rows give the figures of
+1.4, and those of 1.3 in the same runs equal run 22's.
 
 ``signoff.csv`` holds the figures that sign-off's record check compares
-with, in two groups of rows. The rows named ``mmse`` belong to the release
+with, in three groups of rows. The rows named ``mmse`` belong to the release
 at HEAD and are renewed by the last ``--record`` run of that release (run 16
-for 1.2, run 21 for 1.3). The
+for 1.2, run 21 for 1.3). The rows named ``mmse_release`` belong to the
+metal fix of release 1.4 and were written by run 24. The
 rows named ``mmse_eco1`` belong to release 1.1, whose ECO configuration was
 recorded by run 12 and is no longer at HEAD. They stay as that release's
 record, and ``git checkout afd232a`` with ``make signoff-1.1`` rebuilds and
@@ -75,6 +90,10 @@ the last run first.
 =========  ===========  ============  ==========================  =================================
 commit     wall time    CPUs          equivalence job             result
 =========  ===========  ============  ==========================  =================================
+1eb7f1b    28 min 11 s  0 to 14       equal, 6 s and 609 s        pass, alone on the machine
+484ae67    47 min 58 s  0 to 14       equal, 7 s and 622 s        pass, alone on the machine
+484ae67    66 min 31 s  0 to 14       out of budget, 1,800 s      FAIL, beside run 27 and mutant
+                                                                  draws 1 and 2
 3da878b    30 min 14 s  0 to 14       equal, 4 s and 332 s        pass, alone on the machine
 8f8d68f    32 min 6 s   0 to 14       equal, 7 s and 410 s        pass, alone on the machine
 9e258e1    30 min 6 s   0 to 14       equal, 4 s and 349 s        pass, alone on the machine
@@ -85,3 +104,19 @@ b6bd174    46 min 18 s  9 to 14       equal, 5 s and 646 s        pass, beside r
 c1c4e48    56 min       not recorded  out of budget               pass, equivalence a listed miss
 8daac2d    46 min       not recorded  out of budget               pass, equivalence a listed miss
 =========  ===========  ============  ==========================  =================================
+
+The first CI run of ``484ae67`` shared the machine with run 27 and two mutant
+draws, and the equivalence job's proof of the synthesized netlist against
+the patched RTL ran out of its 1,800 s. Alone, the same commit passed in 47
+min 58 s, over the 35 minutes that CI may take. Its RTL side (the 1.3
+bench, mutants and coverage, then the patched bench) ended after 31
+minutes, its layout side after 38, where sign-off's routing check of the
+routed DEF took 983 s, and the equivalence job ran after both. ``1eb7f1b``
+runs the equivalence job beside the routed checks and the early checks
+beside the clock tree, and leaves the bench, mutants and coverage of the
+unpatched RTL to ``make signoff``: the patched copies hold the same RTL
+with one case item more and the locked bench with the RELEASE cases, and
+CI runs those checks on them. It passed alone in 28 min 11 s. The layout
+side now ends with sign-off's routed checks (671 s, the routing check the
+last), and the equivalence job ran on CPUs 8 to 11 beside them, its first
+six minutes beside the end of the RTL side's mutants.

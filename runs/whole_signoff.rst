@@ -236,3 +236,127 @@ with both layouts built in it. ``make handoff`` then built the 19 views on
 the same clone in 11 min 21 s, with 20 of 20 read-backs passing and a
 manifest that names ``05fc66a`` with no uncommitted change. The LEF's pins
 equal those of the 1.2 LEF.
+
+Run 25, clean clone of the first release 1.4 design commit
+----------------------------------------------------------
+
+``make signoff`` ran once, without a break, on a fresh clone of commit
+``b4a1edd`` with an empty build folder and an empty ``HOME``. It rebuilt the
+1.3 design from synthesis, the final layout of release 1.2 from commit
+``ae03788`` as 1.3's frozen start, and the metal fix of 1.4 on the 1.3
+database. The 1.3 DEF equals run 22's, the rebuilt 1.2 layout equals run
+22's, and the 1.4 DEF equals run 23's.
+
+For release 1.3, sign-off gave SIGNOFF PASS with ``--release``: 31 checks
+passed and antenna, rebuilt and levels had nothing to judge, with every
+figure equal to run 22's. Its Vt mix, clock report, register-file slack,
+hold-buffer, spare, four-state, scan-shift, rotation, wrap and equivalence
+checks passed (equivalence 5 s and 481 s).
+
+For release 1.4, sign-off gave SIGNOFF FAIL with ``--release``: 30 checks
+passed, the frozen comparison, the goals and the record among them, and the
+fault check caught 10 of its 11 planted faults. The eleventh did not plant:
+
+.. code-block:: text
+
+   error release_scan_flop_no_clock: the fault's build failed, which is no catch ...
+   FileNotFoundError: [Errno 2] No such file or directory: 'build/mmse_release/reports/scan_chains.rpt'
+
+The fault script reads the chain report from the build folder that it
+damages, and the fix's folder had none, since the scan check of 1.4 read
+1.3's. The fix stage now copies the chain report into its own reports
+(commit ``880bd66``), as a metal fix keeps the chains. The own checks of 1.4
+that followed in the same run passed (``runs/excerpts/signoff_run25.txt``).
+``make signoff`` took 158 min 12 s with both releases, with the hand-off, CI and run 26 beside its last hour, and it exited with an error for the failed sign-off of 1.4. Its own checks of 1.4 took equivalence 8 s and 807 s, and the mask list 404 s.
+
+``make handoff`` then built the 19 views of 1.4 on the same clone in 11 min
+37 s, while the own checks of 1.4 ran, with 20 of 20 read-backs passing and
+a manifest that names ``b4a1edd`` with no uncommitted change. The views of
+``880bd66`` are the same, since its change is the copy of the chain report.
+``scripts/compare_views.py`` (as at the documents commit) found the LEF of
+1.4 equal to the LEF of 1.3 from run 22, line for line, and no arc or pin of
+the six timing models changed outside the APB ports. Of the APB arcs, 1,494
+to 1,508 per model changed by more than 0.05 ps, 22 were added (APB inputs
+that now reach an output through the fix), and the largest listed change,
+222 ps, is on a table whose index moved, which the comparison reads
+position by position.
+
+Run 26, sign-off of release 1.4 at ``880bd66``
+----------------------------------------------
+
+``make release-layout`` and ``signoff run signoff/mmse_release.toml
+--release`` on a copy of run 25's build at commit ``880bd66``. The machine
+was shut down 30 minutes into the sign-off, after its bench, coverage and
+drc checks had passed, and the run left no verdict. Its build was lost with
+the machine. It decided nothing, and run 27 took its place.
+
+Run 27, clean clone of the release 1.4 design commit
+----------------------------------------------------
+
+``make signoff`` ran once, without a break, on a fresh clone of commit
+``484ae67`` with an empty build folder and an empty ``HOME``, from 13:56 to
+196 min 31 s later. ``484ae67`` is ``880bd66`` with the view comparison's rule
+for added APB pin attributes, which no sign-off step reads. The run rebuilt
+the 1.3 design from synthesis (final layout after 13 minutes), the final
+layout of release 1.2 from commit ``ae03788`` as 1.3's frozen start, and the
+metal fix of 1.4 on the 1.3 database. Until 15:22 it shared the machine
+with a CI run (14:04 to 15:10, see the section CI on a clean clone of the
+run table) and with the mutant draws 1 and 2 of the fix's bench on CPUs 12
+to 14.
+
+For release 1.3, sign-off gave SIGNOFF PASS with ``--release``: 31 checks
+passed, antenna, rebuilt and levels had nothing to judge, the 12 planted
+faults were caught, and the record check found every figure equal to the
+recorded rows. The Vt mix, clock report, register-file slack, hold-buffer,
+spare, four-state, scan-shift, rotation, wrap and equivalence checks passed
+after it (equivalence 5 s and 505 s).
+
+For release 1.4, sign-off gave SIGNOFF PASS with ``--release``: 31 checks
+passed and antenna, rebuilt and levels had nothing to judge. Among them the
+frozen comparison with 1.3's layout (16 of 16 items: 0 cells added,
+removed, moved or resized, 29 nets rerouted), the goals (12 of 12), the
+record (19 of 19) and the 11 planted faults, ``release_scan_flop_no_clock``
+among them, which run 25 could not plant. The figures equal run 24's record:
+setup +25.6 ps at SS, hold +6.7 ps at FF, 15,496 um2 of cells, 987,784 um of
+wire, 106.86 mW (est.) and 0.89% of IR drop (est.); mutants 28 of 30 and 19
+of 20 with the three survivors of 1.3; coverage 99.7% of lines and 99.3% of
+branches; gate-level 24 of 24. The own checks of 1.4 then passed: Vt mix,
+clock report, register-file slack, hold buffers (1,802 and 1,070), the
+spare check of the fixed layout (14 used in g060, g072 and g098, 1,576
+unused), the mask list (M2, M3, M4, V1, V2 and V3 only, 511 s), four-state,
+scan shift, rotation, wrap and equivalence of the fixed netlist with the
+patched RTL (8 s and 733 s).
+``make signoff`` exited with 0 (``runs/excerpts/signoff_run27.txt``).
+
+``make handoff`` and ``make handoff-1.3`` then built the 19 views of each
+release side by side on the same clone in 10 min 53 s, on CPUs 12 to 14
+beside mutant draws, and all 20 read-backs of each passed. Both manifests
+named ``484ae67`` but marked it dirty, since the run's logs had been
+written into the clone. With the logs moved out, the manifest step alone
+(``scripts/handoff_manifest.py``) named it clean for both. ``make
+compare-views`` found the LEF of 1.4 equal to that of 1.3 line for line,
+and no arc or pin of the six timing models changed outside the APB ports.
+Of the APB arcs, 1,494 to 1,508 per model changed by more than 0.05 ps and
+22 were added (APB inputs that now reach an output through the fix). The
+largest listed change, 222 ps at SS, is on a table whose index moved,
+which the comparison reads position by position; the largest at FF is 67
+ps, on ``apb_pslverr`` from ``apb_paddr[5]``.
+
+.. code-block:: text
+
+   LEF mmse.lef: 7336 and 7336 lines, 0 differ, 0 skipped
+   mmse_func_SS: 3126 and 3148 arcs, 919 and 919 pins compared, APB arcs changed 1508, other arcs changed 0, largest change 222.48 ps and 0.0331 fF
+   mmse_func_FF: 3126 and 3148 arcs, 919 and 919 pins compared, APB arcs changed 1500, other arcs changed 0, largest change 67.11 ps and 0.0331 fF
+   View comparison: PASS, 7 of 7 checks pass, in 12 s
+
+``tests/faults/view_change.py`` (``make compare-views-fault``, added after
+this run and run from the working tree on its views) passed an unchanged
+copy and failed each damaged one:
+
+.. code-block:: text
+
+   passes  unchanged copy (nothing changed): View comparison: PASS, 7 of 7 checks pass, in 14 s
+   caught  non-APB arc value 1 ps larger (bus_in_valid: first arc value 175.35 -> 176.35 ps): View comparison: FAIL, 6 of 7 checks pass, in 14 s
+   caught  non-APB pin without direction (bus_in_valid: direction removed): View comparison: FAIL, 6 of 7 checks pass, in 14 s
+   caught  APB pin without direction (apb_clk: direction removed): View comparison: FAIL, 6 of 7 checks pass, in 13 s
+   View comparison faults: PASS, 4 of 4 cases as expected
