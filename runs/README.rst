@@ -90,6 +90,7 @@ the last run first.
 =========  ===========  ============  ==========================  =================================
 commit     wall time    CPUs          equivalence job             result
 =========  ===========  ============  ==========================  =================================
+58d5c78    28 min 53 s  0 to 14       equal, 6 s and 682 s        pass, alone on the machine
 1eb7f1b    28 min 11 s  0 to 14       equal, 6 s and 609 s        pass, alone on the machine
 484ae67    47 min 58 s  0 to 14       equal, 7 s and 622 s        pass, alone on the machine
 484ae67    66 min 31 s  0 to 14       out of budget, 1,800 s      FAIL, beside run 27 and mutant
