@@ -18,7 +18,8 @@ include flow/eco_release.mk
 # RTL and bench on CPUs 8 to 14 beside the layout of 1.3 and its metal fix on
 # CPUs 0 to 7. The early checks run beside the clock tree and routing, and
 # the routed checks of 1.3 beside the fix and the proof of the fixed netlist
-# against the patched RTL, which takes CPUs 8 to 11 once the RTL side is done.
+# against the patched RTL. The proof takes CPUs 8 to 11, which the RTL side
+# frees at about the same time.
 # The bench, mutants and coverage of the unpatched RTL with the locked bench
 # run in make signoff only, since the patched copies hold both.
 ci: model

@@ -67,7 +67,7 @@ define handoff_views
 endef
 
 # The views of release 1.4, the metal fix, and those of release 1.3
-.PHONY: handoff handoff-1.3 compare-views compare-views-fault
+.PHONY: handoff handoff-1.3 views-built compare-views compare-views-fault
 handoff: HANDOFF_SOURCE = $(RELEASE_BUILD)
 handoff: HANDOFF_DIR = $(RELEASE_BUILD)/handoff
 handoff: release-layout
@@ -78,16 +78,17 @@ handoff-1.3: HANDOFF_DIR = $(MMSE_BUILD)/handoff
 handoff-1.3: finish
 	$(handoff_views)
 
-# The abstract of 1.4 against that of 1.3, and its timing models arc by arc
-compare-views:
+# Both releases' views must exist before they are compared
+views-built:
 	@test -f $(MMSE_BUILD)/handoff/manifest.json || { echo "no views of 1.3: make handoff-1.3"; exit 1; }
 	@test -f $(RELEASE_BUILD)/handoff/manifest.json || { echo "no views of 1.4: make handoff"; exit 1; }
+
+# The abstract of 1.4 against that of 1.3, and its timing models arc by arc
+compare-views: views-built
 	python3 scripts/compare_views.py $(MMSE_BUILD)/handoff $(RELEASE_BUILD)/handoff --report $(RELEASE_REPORTS)/views.rpt
 
 # The comparison seen to fail: copies of the 1.4 views with one value of a
 # non-APB arc 1 ps larger, a non-APB pin's direction removed and an APB
 # pin's direction removed must each fail, and an unchanged copy must pass
-compare-views-fault:
-	@test -f $(MMSE_BUILD)/handoff/manifest.json || { echo "no views of 1.3: make handoff-1.3"; exit 1; }
-	@test -f $(RELEASE_BUILD)/handoff/manifest.json || { echo "no views of 1.4: make handoff"; exit 1; }
+compare-views-fault: views-built
 	python3 tests/faults/view_change.py $(MMSE_BUILD)/handoff $(RELEASE_BUILD)/handoff $(BUILD)/view_faults

@@ -17,72 +17,65 @@ import sys
 from pathlib import Path
 
 MODEL = "mmse_func_SS.lib"
-PIN = re.compile(r'^\s*pin\s*\(\s*"?([^")]+?)"?\s*\)\s*\{', re.M)
+sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "scripts"))
+from compare_views import CheckError, attribute, parse_liberty  # noqa: E402
 
 
 class PlantError(Exception):
     pass
 
 
-def pin_blocks(text):
-    """(name, start, end) of every pin group, end just past its closing brace."""
-    blocks = []
-    for match in PIN.finditer(text):
-        depth = 0
-        for index in range(match.end() - 1, len(text)):
-            if text[index] == "{":
-                depth += 1
-            elif text[index] == "}":
-                depth -= 1
-                if depth == 0:
-                    blocks.append((match.group(1), match.start(), index + 1))
-                    break
-        else:
-            raise PlantError(f"pin {match.group(1)} has no closing brace")
-    return blocks
+def pins(group):
+    """Every pin group under a group, in file order."""
+    for child in group.groups:
+        if child.kind == "pin":
+            yield child
+        yield from pins(child)
 
 
-def first_pin(text, apb, needs):
-    for name, start, end in pin_blocks(text):
-        if name.startswith("apb_") == apb and re.search(needs, text[start:end]):
-            return name, start, end
-    raise PlantError(f"no {'APB' if apb else 'non-APB'} pin holds {needs!r}")
-
-
-def shift_arc_value(text):
+def shift_arc_value(path):
     """Add 1 ps to the first table value of a non-APB pin's timing arc from a non-APB pin."""
-    for name, start, end in pin_blocks(text):
+    lines = path.read_text().splitlines(keepends=True)
+    for pin in pins(parse_liberty(path)):
+        name = pin.args[0]
         if name.startswith("apb_"):
             continue
-        block = text[start:end]
-        for timing in re.finditer(r"timing\s*\(\s*\)\s*\{", block):
-            related = re.search(r'related_pin\s*:\s*"?([^";]+)', block[timing.end():])
-            if not related or related.group(1).strip().startswith("apb_"):
+        for timing in (group for group in pin.groups if group.kind == "timing"):
+            if str(attribute(timing, "related_pin") or "").startswith("apb_"):
                 continue
-            values = re.search(r'values\s*\(\s*\\?\s*"\s*([-0-9.eE+]+)', block[timing.end():])
-            if not values:
-                continue
-            at = start + timing.end() + values.start(1)
-            old = values.group(1)
-            new = f"{float(old) + 1.0:g}"
-            return text[:at] + new + text[at + len(old):], f"{name}: first arc value {old} -> {new} ps"
+            for table in timing.groups:
+                line = next((line for key, _, line in table.attributes if key == "values"), None)
+                if line is None:
+                    continue
+                for index in range(line - 1, len(lines)):
+                    value = re.search(r'"\s*([-0-9.eE+]+)', lines[index])
+                    if value:
+                        old = value.group(1)
+                        new = f"{float(old) + 1.0:g}"
+                        lines[index] = lines[index][:value.start(1)] + new + lines[index][value.end(1):]
+                        return "".join(lines), f"{name}: first arc value {old} -> {new} ps"
     raise PlantError("no non-APB arc with a table found")
 
 
-def drop_direction(text, apb):
-    name, start, end = first_pin(text, apb, r"direction\s*:")
-    block = text[start:end]
-    line = re.search(r"^[ \t]*direction\s*:[^;]*;[ \t]*\n", block, re.M)
-    if not line:
-        raise PlantError(f"pin {name}: direction not on a line of its own")
-    return text[:start] + block[:line.start()] + block[line.end():] + text[end:], f"{name}: direction removed"
+def drop_direction(path, apb):
+    lines = path.read_text().splitlines(keepends=True)
+    for pin in pins(parse_liberty(path)):
+        name = pin.args[0]
+        line = next((line for key, _, line in pin.attributes if key == "direction"), None)
+        if name.startswith("apb_") != apb or line is None:
+            continue
+        if not re.fullmatch(r"\s*direction\s*:[^;]*;\s*", lines[line - 1]):
+            raise PlantError(f"pin {name}: direction not on a line of its own")
+        del lines[line - 1]
+        return "".join(lines), f"{name}: direction removed"
+    raise PlantError(f"no {'APB' if apb else 'non-APB'} pin holds a direction")
 
 
 CASES = [
     ("unchanged copy", None, 0),
     ("non-APB arc value 1 ps larger", shift_arc_value, 1),
-    ("non-APB pin without direction", lambda text: drop_direction(text, False), 1),
-    ("APB pin without direction", lambda text: drop_direction(text, True), 1),
+    ("non-APB pin without direction", lambda path: drop_direction(path, False), 1),
+    ("APB pin without direction", lambda path: drop_direction(path, True), 1),
 ]
 
 
@@ -105,8 +98,8 @@ def main():
         what = "nothing changed"
         if plant:
             try:
-                text, what = plant((case_dir / MODEL).read_text())
-            except PlantError as error:
+                text, what = plant(case_dir / MODEL)
+            except (PlantError, CheckError) as error:
                 print(f"ERROR {label}: {error}; the fault could not be planted")
                 return 2
             (case_dir / MODEL).write_text(text)
