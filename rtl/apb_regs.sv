@@ -1,7 +1,8 @@
-// APB slave with identification, control, sticky status, event counters and the first
-// faulty subband. Core events are collected on clk and cross to apb_clk as a 4-bit
-// payload under a four-phase request and acknowledge, and the payload is held while the
-// request is high. CONTROL.accept and the core's busy level cross as static levels.
+// APB slave with identification, control, sticky status, event counters, the first
+// faulty subband and the release number. Core events are collected on clk and cross to
+// apb_clk as a 4-bit payload under a four-phase request and acknowledge, and the payload
+// is held while the request is high. CONTROL.accept and the core's busy level cross as
+// static levels.
 module apb_regs #(
   parameter int LANES = 8
 ) (
@@ -27,6 +28,7 @@ module apb_regs #(
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4D4D_5345;
+  localparam logic [31:0] RELEASE_VALUE = 32'h0000_0106;
 
   localparam logic [9:0] ADDR_ID = 10'h000;
   localparam logic [9:0] ADDR_CONFIG = 10'h001;
@@ -37,6 +39,7 @@ module apb_regs #(
   localparam logic [9:0] ADDR_CLIP_COUNT = 10'h006;
   localparam logic [9:0] ADDR_FRAMING_COUNT = 10'h007;
   localparam logic [9:0] ADDR_FIRST_FAULT = 10'h008;
+  localparam logic [9:0] ADDR_RELEASE = 10'h009;
 
   // Payload bits
   localparam int DONE = 0;
@@ -50,7 +53,8 @@ module apb_regs #(
   logic [3:0]  payload;
   logic        request;
   logic        acknowledge_core;
-  logic [1:0]  settle;
+  logic [5:0]  hold_count;
+  logic        settled;
   logic        send;
   logic        request_apb;
   logic        acknowledge;
@@ -82,17 +86,23 @@ module apb_regs #(
   // Core side of the event crossing
   assign core_events = {event_framing, event_clip, event_fault, event_done};
 
-  // The acknowledge synchronizer reads 0 while it is in reset, so after a core reset we
-  // wait two cycles for it to show the real acknowledge before a new request.
-  assign send = !request && !acknowledge_core && settle[1] && (pending != 4'b0000);
+  // A core reset can drop a request that the APB side has not taken yet, and that side
+  // may still take it, with the payload, up to three apb_clk cycles later and then raise
+  // its acknowledge. So after a core reset we raise no request and load no payload for 48
+  // cycles, which is 35.5 ns at 739.8 ps, and by then the acknowledge synchronizer shows
+  // any acknowledge of the dropped request.
+  assign settled = hold_count[5] && hold_count[4];
+  assign send = !request && !acknowledge_core && settled && (pending != 4'b0000);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending <= '0;
       request <= 1'b0;
-      settle <= '0;
+      hold_count <= '0;
     end else begin
-      settle <= {settle[0], 1'b1};
+      if (!settled) begin
+        hold_count <= hold_count + 6'd1;
+      end
       if (send) begin
         pending <= core_events;
         request <= 1'b1;
@@ -214,6 +224,7 @@ module apb_regs #(
       ADDR_CLIP_COUNT: read_value = clip_count;
       ADDR_FRAMING_COUNT: read_value = framing_count;
       ADDR_FIRST_FAULT: read_value = {first_fault_valid, first_fault_subband};
+      ADDR_RELEASE: read_value = RELEASE_VALUE;
       default: address_error = 1'b1;
     endcase
   end
