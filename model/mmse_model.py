@@ -148,9 +148,6 @@ def check_inputs(in_exp, gram, channel):
     for index, element in enumerate(gram):
         check_part(element[0], f"G element {index}")
         check_part(element[1], f"G element {index}")
-        # Reject -32768 here, because the lanes take conj(g) and +32768 has no 16-bit operand.
-        if element[1] == PART_MIN:
-            raise ValueError(f"G element {index} has imaginary part -32768")
     for row in channel:
         for element in row:
             check_part(element[0], "H^H element")
