@@ -1,7 +1,8 @@
-# Command lines of the release register ECO
+# Command lines of the proof against a design file of its own (the grade's)
+# and of the release register ECO, which runs at commit d08e0c2
 
-# Equivalence of the ECO's netlist with its own design file, on CPUs 4 to 7
-# so that it can run beside the proof of release 1.3 (EQUIV_CPUS moves it):
+# Equivalence of a netlist with its own design file, on CPUs 4 to 7 unless
+# EQUIV_CPUS moves it:
 # $(call prove_design,DESIGN_FILE,NETLIST,WORK_DIR)
 EQUIV_CPUS ?= 4-7
 prove_design = EQUIV_DESIGN=$(1) EQUIV_WALL_SECONDS=$(EQUIV_WALL_SECONDS) EQUIV_THREADS=4 taskset -c $(EQUIV_CPUS) python3 tools/equiv.py $(2) $(3)
