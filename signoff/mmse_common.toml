@@ -22,6 +22,13 @@ modes = ["func"]
 input_ns = [0.0, 0.366]
 output_ns = [0.0, 0.366]
 
+# The resets' assertion budgets: apb_rst_n's here, rst_n's in each
+# configuration, since it follows the period.
+[[timing.port]]
+name = "apb_rst_n"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+
 # Boundary model of every port.
 [[timing.port]]
 name = "*"
@@ -83,7 +90,7 @@ reason = "acknowledge from the APB side back to the core, through u_acknowledge_
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.payload*"]
-reason = "the 4-bit event payload is held while the request is high and read only once the synchronized request is seen"
+reason = "the 4-bit event payload loads only with a new request and is held while the request is high; after a core reset no request is raised for 48 clk cycles, by when the APB side can no longer take a request that the reset dropped, so the payload never changes while the APB side may take it"
 
 # Static levels between clk and apb_clk
 [[crossing]]

@@ -61,14 +61,21 @@ set_output_delay {*}$apb_clock -max 4000 $apb_outputs
 set_output_delay {*}$apb_clock -min 0 $apb_outputs
 
 # Resets
-# rst_n is asserted asynchronously and released through reset_sync. We bound
-# its wire to the synchronizer to one clk period and leave hold to the
-# synchronizer, since the pin has no timing relation to clk.
-set_max_delay 739.8 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
-# apb_rst_n is asynchronous too, bounded to one apb_clk period for the same reason.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports apb_rst_n]
-set_false_path -hold -from [get_ports apb_rst_n]
+# The SoC asserts rst_n from a register on clk within 110 ps of the edge,
+# and apb_rst_n from a register on apb_clk within 4 ns. The assertion clears
+# reset_sync at once, and from there it reaches in_ready, apb_pready and the
+# synchronous reset of every register in the same cycle, so the timer follows
+# the clear arcs of the synchronizer flops.
+set sta_preset_clear_arcs_enabled 1
+set_input_delay {*}$core_clock -max 110 [get_ports rst_n]
+set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
+set_input_delay {*}$apb_clock -max 4000 [get_ports apb_rst_n]
+set_input_delay {*}$apb_clock -min 0 [get_ports apb_rst_n]
+# The release needs no removal time at the second synchronizer flop, which
+# holds 0 on its data input when the reset ends. The first keeps its check,
+# so that the release is counted from the edge that the SoC intends.
+set_false_path -hold -from [get_ports rst_n] -to [get_pins {u_reset_sync_core.second_stage*/RESETN}]
+set_false_path -hold -from [get_ports apb_rst_n] -to [get_pins {u_reset_sync_apb.second_stage*/RESETN}]
 
 # Crossings between clk and apb_clk
 # Events go to the APB side as a held 4-bit payload under a request and
@@ -76,7 +83,9 @@ set_false_path -hold -from [get_ports apb_rst_n]
 # levels through sync_2ff. The clocks are asynchronous, so hold has no meaning
 # here. We bound every crossing wire to one clk period, which keeps the payload
 # settled long before its synchronized request can be seen and leaves the
-# first synchronizer stage nearly a whole cycle to resolve.
+# first synchronizer stage nearly a whole cycle to resolve. The payload only
+# loads with a new request, and after a core reset apb_regs raises none until
+# the APB side can no longer take one that the reset dropped.
 set_max_delay 739.8 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]
 # The acknowledge and the control levels cross back the same way, with the same bound.
