@@ -183,7 +183,10 @@ puts "Antenna violations: [check_antennas -report_file $build_dir/reports/eco_ho
 # again round a macro stack can cost a path tens of picoseconds. Where
 # eco_final_round is set, setup and slew are repaired once more on the
 # extracted routes, by sizing and Vt swaps, which add no cell. The layout
-# tool's own options for that come in MMSE_SIZING_OPTIONS.
+# tool's own options for that come in MMSE_SIZING_OPTIONS. Setup is repaired
+# only below eco_final_setup_margin: chasing the 20 ps of the earlier rounds
+# from +19.7 ps, the repair still inserted 26 buffers, and the reroute of
+# 1,237 nets around them left one reset net 96 ps long and -49.5 ps.
 if {$eco_final_round} {
     extract_parasitics -ext_model_file $rc_rules
     write_spef $build_dir/eco.spef
@@ -223,7 +226,7 @@ if {$eco_final_round} {
     }
     puts "Clock leaf: [dict size $leaf_buffers] leaf buffers with a clock pin above $clock_pin_slew_limit ps at SS"
 
-    repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning {*}$env(MMSE_SIZING_OPTIONS)
+    repair_timing -setup -setup_margin $eco_final_setup_margin -skip_buffering -skip_gate_cloning {*}$env(MMSE_SIZING_OPTIONS)
     upsize_slew_drivers
     detailed_placement
     check_placement

@@ -56,6 +56,15 @@ source flow/scan_stitch.tcl
 set cells_before [dict create]
 foreach inst [$block getInsts] { dict set cells_before [$inst getName] 1 }
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+
+# The assertion of rst_n reaches in_ready through the reset synchronizer with
+# no register between the two ports, so their buffers take a faster flavour.
+foreach port {rst_n in_ready} {
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+        replace_cell [$iterm getInst] $reset_port_buffer_cell
+    }
+}
+
 set port_buffers 0
 foreach inst [$block getInsts] {
     if {[dict exists $cells_before [$inst getName]]} continue

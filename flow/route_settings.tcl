@@ -11,17 +11,24 @@ if {[info exists env(MMSE_THREADS)]} {
 set clock_wire_layer M5
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-# No bound on a leaf cluster's span: the tree builder's own clusters
-set clock_cluster_diameter ""
+# The builder gathered the last few sinks of a region into leaf clusters up
+# to 90 um across, and one put a bus stage register in the east corridor on
+# the same leaf as reciprocal registers in the factor column, 38 ps after
+# the register mean against the port registers' 30 ps. Leaves stay within
+# 40 um.
+set clock_cluster_diameter 40
 
 # Register file clocks
 # The macros want 50 ps of hold on a typical-only view, so each is clocked a
 # little before the registers around it, from a tree net within reach of its
-# buffer. The buffer drives only the two gates beside it.
+# buffer. The buffer drives only the two gates beside it. The reach is 30 um:
+# at 60 um a macro buffer hung up to 70 um of wire on a net of the upper
+# tree, and every leaf below it, bus stage registers among them, came up to
+# 36 ps after the register mean against the port registers' 30 ps.
 set clock_macro_buffer BUFx4f_ASAP7_75t_L
 set clock_macro_gate ICGx4_ASAP7_75t_L
 set macro_clock_lead 5
-set macro_tap_reach 60
+set macro_tap_reach 30
 set taps_per_net 2
 
 # Repair after the tree
@@ -47,8 +54,10 @@ set eco_hold_margin 5
 # where the flow's own extraction saw none over, so slew and load are
 # repaired with 10% in hand.
 set eco_slew_margin 10
-# No round of setup and slew repair after the last hold repair
+# No round of setup and slew repair after the last hold repair, and where
+# there is one, it repairs only the endpoints that miss
 set eco_final_round 0
+set eco_final_setup_margin 0
 
 # Finish
 # A gap between cells takes fill of the same threshold flavour.

@@ -53,6 +53,7 @@ set clock_layers M4-M7
 
 # Placement
 set port_buffer_cell BUFx4_ASAP7_75t_R
+set reset_port_buffer_cell BUFx4_ASAP7_75t_L
 set place_density 0.68
 set setup_margin 0
 # After the scan swap every register is a scan flop, and repair must keep it so.
