@@ -9,24 +9,24 @@ include flow/flow.mk
 include flow/route.mk
 include flow/handoff.mk
 include flow/frozen_start.mk
-include flow/eco_release.mk
 include flow/grade.mk
 
-.PHONY: ci ci-rtl ci-layout ci-routed ci-proof standard-check ci-fix model cases bench function xprop rotation wrap power-use power-groups hold-buffers early routed scan equiv vt-mix clock-report signoff \
-	signoff-1.3 floorplan-picture timing-excerpt check-floorplan check-spares plant-extra-hold-buffers macro-slack equiv-routed
+.PHONY: ci ci-rtl ci-layout ci-routed ci-proof standard-check model cases bench-source bench function xprop rotation wrap power-use power-groups hold-buffers \
+	early routed scan equiv vt-mix clock-report signoff floorplan-picture timing-excerpt check-floorplan check-spares plant-extra-hold-buffers \
+	macro-slack equiv-routed checks
 
-# What CI runs on every landing: the model, then the RTL checks of the
-# patched copy on CPUs 8 to 14 beside the layout of the 1351.68 MHz grade on
-# CPUs 0 to 7. Once the grade is routed, its equivalence proof takes CPUs 0
-# to 3 and sign-off's routed checks CPUs 4 to 7, so that the proof has CPUs
-# of its own. Releases 1.3 and 1.4 are built and signed off by make signoff,
-# and make standard-check runs their layout checks of CI.
+# What CI runs on every landing: the model, then the RTL checks on CPUs 8 to
+# 14 beside the layout of the 1351.68 MHz grade on CPUs 0 to 7. Once the
+# grade is routed, its equivalence proof takes CPUs 0 to 3 and sign-off's
+# routed checks CPUs 4 to 7, so that the proof has CPUs of its own. The
+# 1228.8 MHz layout is built and signed off by make signoff, and make
+# standard-check runs its layout checks of CI.
 ci: model
-	$(MAKE) --no-print-directory release-rtl release-bench
+	$(MAKE) --no-print-directory bench-source
 	$(MAKE) --no-print-directory -j2 -Orecurse ci-rtl ci-layout
 
 ci-rtl:
-	taskset -c 8-14 $(MAKE) --no-print-directory grade-function grade-xprop grade-rotation grade-wrap
+	taskset -c 8-14 $(MAKE) --no-print-directory function xprop rotation wrap
 
 ci-layout:
 	taskset -c 0-7 $(MAKE) --no-print-directory grade-place
@@ -39,16 +39,12 @@ ci-routed:
 ci-proof:
 	$(MAKE) --no-print-directory EQUIV_CPUS=0-3 grade-equiv
 
-# The layout checks of CI for releases 1.3 and 1.4, for a change to a file
-# that their flow reads
+# The layout checks of CI for the 1228.8 MHz layout, for a change to a file
+# that only its flow reads
 standard-check:
 	taskset -c 0-7 $(MAKE) --no-print-directory place
 	taskset -c 0-7 $(MAKE) --no-print-directory -j2 -Orecurse early finish
-	taskset -c 0-7 $(MAKE) --no-print-directory -j2 -Orecurse routed ci-fix
-
-ci-fix:
-	$(MAKE) --no-print-directory scan check-spares release-layout release-check-spares
-	$(MAKE) --no-print-directory EQUIV_CPUS=8-11 release-equiv
+	taskset -c 0-7 $(MAKE) --no-print-directory -j2 -Orecurse routed scan check-spares
 
 # Reference model self-test and the bench vectors it writes
 model:
@@ -59,11 +55,27 @@ model:
 cases:
 	python3 model/make_cases.py
 
+# The bench of this release: the locked bench with the RELEASE cases of
+# release 1.4, then the release number of this one. design.json names the
+# copy.
+BENCH_SOURCE := $(BUILD)/bench
+BENCH_PATCHES := eco/release_register/bench.patch tb/release_value.patch
+BENCH_HASH := $(call chain_hash,bench,tb/mmse_tb.sv $(BENCH_PATCHES))
+
+bench-source: $(BENCH_SOURCE)/bench-$(BENCH_HASH)
+
+$(BENCH_SOURCE)/bench-$(BENCH_HASH): tb/mmse_tb.sv $(BENCH_PATCHES)
+	@rm -rf $(BENCH_SOURCE)
+	mkdir -p $(BENCH_SOURCE)
+	cp --parents tb/mmse_tb.sv $(BENCH_SOURCE)
+	for patch in $(BENCH_PATCHES); do patch -p1 -s -d $(BENCH_SOURCE) < $$patch || exit 1; done
+	@touch $@
+
 # Bench on the RTL, then mutants
-bench:
+bench: bench-source
 	$(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/bench
 
-function:
+function: bench-source
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function
 
 # Four-state check: no control output unknown after reset
@@ -161,23 +173,20 @@ floorplan-picture: finish
 timing-excerpt:
 	python3 scripts/timing_excerpt.py $(BUILD)/signoff/mmse $(BUILD)/signoff/timing_excerpt.rst
 
-# The whole sign-off from a clean checkout at the release bars: the
-# 1351.68 MHz grade and its own checks, then the metal fix of release 1.4 on
-# the rebuilt layout of release 1.3, and its own checks. Each check runs even
-# when one before it fails, and make fails at the end.
-signoff: finish release-layout release-bench grade-finish
-	@status=0; \
-	$(GRADE_SIGNOFF) --release --out $(BUILD)/signoff/mmse_fast || status=1; \
-	$(MAKE) -k --no-print-directory grade-checks || status=1; \
-	$(RELEASE_SIGNOFF) --release --out $(BUILD)/signoff/mmse_release || status=1; \
-	$(MAKE) -k --no-print-directory release-checks || status=1; \
-	exit $$status
+# Own checks of the 1228.8 MHz layout after its sign-off
+checks: vt-mix clock-report macro-slack hold-buffers check-spares xprop scan rotation wrap equiv
 
-# Release 1.3 alone, as signed off by runs 22 to 27
-signoff-1.3: frozen-start finish
+# The whole sign-off from a clean checkout at the release bars: the
+# 1228.8 MHz layout and its own checks, then the 1351.68 MHz grade and its
+# own checks. Both are held to the abstract of release 1.4, rebuilt from its
+# last commit (flow/frozen_start.mk). Each check runs even when one before
+# it fails, and make fails at the end.
+signoff: frozen-start finish grade-finish bench-source
 	@status=0; \
 	$(SIGNOFF) --release --out $(BUILD)/signoff/mmse || status=1; \
-	$(MAKE) -k --no-print-directory vt-mix clock-report macro-slack hold-buffers check-spares xprop scan rotation wrap equiv || status=1; \
+	$(MAKE) -k --no-print-directory checks || status=1; \
+	$(GRADE_SIGNOFF) --release --out $(BUILD)/signoff/mmse_fast || status=1; \
+	$(MAKE) -k --no-print-directory grade-checks || status=1; \
 	exit $$status
 
 # Routed netlist against the RTL, through the synthesized netlist, and the

@@ -25,7 +25,7 @@
   "more_resets": [{"port": "apb_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "mmse_tb",
-    "files": ["tb/mmse_tb.sv"],
+    "files": ["build/bench/tb/mmse_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,

@@ -1,20 +1,20 @@
 {
   "top": "mmse",
   "files": [
-    "build/mmse_release/source/rtl/sync_2ff.sv",
-    "build/mmse_release/source/rtl/reset_sync.sv",
-    "build/mmse_release/source/rtl/clock_gate.sv",
-    "build/mmse_release/source/rtl/sram_2p_128x64.sv",
-    "build/mmse_release/source/rtl/round_saturate.sv",
-    "build/mmse_release/source/rtl/round_negate.sv",
-    "build/mmse_release/source/rtl/bus_pipe.sv",
-    "build/mmse_release/source/rtl/in_link.sv",
-    "build/mmse_release/source/rtl/wt_link.sv",
-    "build/mmse_release/source/rtl/apb_regs.sv",
-    "build/mmse_release/source/rtl/lane.sv",
-    "build/mmse_release/source/rtl/recip.sv",
-    "build/mmse_release/source/rtl/sequencer.sv",
-    "build/mmse_release/source/rtl/mmse.sv"
+    "rtl/sync_2ff.sv",
+    "rtl/reset_sync.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_2p_128x64.sv",
+    "rtl/round_saturate.sv",
+    "rtl/round_negate.sv",
+    "rtl/bus_pipe.sv",
+    "rtl/in_link.sv",
+    "rtl/wt_link.sv",
+    "rtl/apb_regs.sv",
+    "rtl/lane.sv",
+    "rtl/recip.sv",
+    "rtl/sequencer.sv",
+    "rtl/mmse.sv"
   ],
   "inc": [],
   "clocks": [
@@ -44,7 +44,7 @@
   "bench": {
     "top": "mmse_tb",
     "files": [
-      "build/mmse_release/source/tb/mmse_tb.sv"
+      "build/bench/tb/mmse_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -66,16 +66,11 @@ define handoff_views
 	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) --source $(HANDOFF_SOURCE) --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES)$(if $(HANDOFF_REPOSITORY), --repository $(HANDOFF_REPOSITORY))
 endef
 
-# The views of release 1.4, the metal fix, and those of release 1.3
-.PHONY: handoff handoff-1.3 views-built compare-views compare-views-fault
-handoff: HANDOFF_SOURCE = $(RELEASE_BUILD)
-handoff: HANDOFF_DIR = $(RELEASE_BUILD)/handoff
-handoff: release-layout
-	$(handoff_views)
-
-handoff-1.3: HANDOFF_SOURCE = $(MMSE_BUILD)
-handoff-1.3: HANDOFF_DIR = $(MMSE_BUILD)/handoff
-handoff-1.3: finish
+# The views of the 1228.8 MHz layout
+.PHONY: handoff views-built compare-views compare-views-fault
+handoff: HANDOFF_SOURCE = $(MMSE_BUILD)
+handoff: HANDOFF_DIR = $(MMSE_BUILD)/handoff
+handoff: finish
 	$(handoff_views)
 
 # The views of a final layout that is built already, in $(MMSE_BUILD), for a
@@ -96,17 +91,19 @@ handoff-built:
 		|| { rm -f $(HANDOFF_DIR)/manifest.json; echo "the final layout in $(MMSE_BUILD) changed while its views were built: manifest removed"; exit 1; }
 	@echo "Views of the final layout of stamp finish-$(FINISH_HASH)"
 
-# Both releases' views must exist before they are compared
+# Both views must exist before they are compared
 views-built:
-	@test -f $(MMSE_BUILD)/handoff/manifest.json || { echo "no views of 1.3: make handoff-1.3"; exit 1; }
-	@test -f $(RELEASE_BUILD)/handoff/manifest.json || { echo "no views of 1.4: make handoff"; exit 1; }
+	@test -f $(START_HANDOFF)/manifest.json || { echo "no views of 1.4: make handoff-1.4"; exit 1; }
+	@test -f $(MMSE_BUILD)/handoff/manifest.json || { echo "no views of this layout: make handoff"; exit 1; }
 
-# The abstract of 1.4 against that of 1.3, and its timing models arc by arc
+# The layout drops into the place of release 1.4: the LEF's outline, pins and
+# pin order and the models' pins must equal those of 1.4's views.
+# Obstructions and the models' arcs are recorded in the report and do not
+# fail.
 compare-views: views-built
-	python3 scripts/compare_views.py $(MMSE_BUILD)/handoff $(RELEASE_BUILD)/handoff --report $(RELEASE_REPORTS)/views.rpt
+	python3 scripts/compare_views.py --interface $(START_HANDOFF) $(MMSE_BUILD)/handoff --report $(REPORTS)/views.rpt
 
-# The comparison seen to fail: copies of the 1.4 views with one value of a
-# non-APB arc 1 ps larger, a non-APB pin's direction removed and an APB
-# pin's direction removed must each fail, and an unchanged copy must pass
+# The comparison seen to fail, on damaged copies of this layout's views as
+# for the grade (flow/grade.mk)
 compare-views-fault: views-built
-	python3 tests/faults/view_change.py $(MMSE_BUILD)/handoff $(RELEASE_BUILD)/handoff $(BUILD)/view_faults
+	python3 tests/faults/view_change.py --interface $(START_HANDOFF) $(MMSE_BUILD)/handoff $(BUILD)/view_faults

@@ -1,3 +1,4 @@
+# Release 1.6: the 1228.8 MHz layout
 include = ["signoff/mmse.limits.toml", "signoff/mmse_common.toml"]
 design = "design.json"
 
@@ -10,23 +11,33 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# rst_n's assertion budget
+# The assertion reaches in_ready through reset_sync in the same cycle, so the
+# path shares the 813.8 ps period with in_ready's 366 ps output budget, the
+# uncertainty and the derates, and the SoC asserts rst_n within 150 ps
+# (integration notes, Resets).
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.15]
+
 [files]
 synth = "build/mmse/synth.v"
 def = "build/mmse/final.def"
 gds = "build/mmse/final.gds"
 
-# Release 1.3 is a new layout of the 1.2 design with spare cells, behind the
-# abstract of 1.2. make frozen-start rebuilds the final layout of 1.2 from its
-# design commit. logic is not kept: against 1.2's routed netlist it reported
-# 13,995 changes on a new layout of the same netlist (run 21, runs/spare_cells.rst),
-# so equivalence with the RTL proves the function instead.
+# Release 1.6 is a new layout in the place of release 1.4, whose abstract
+# the SoC keeps: make frozen-start rebuilds 1.4 from its last commit. logic
+# is not kept, since the RTL changed, and equivalence with the RTL proves
+# the function instead.
 [frozen]
-start = "build/release_1.2/source/build/mmse/final.def"
+start = "build/release_1.4/source/build/mmse_release/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
-# Goals of release 1.3
-# Release 1.2 gave 106.4 mW (an estimate, as is this goal), 15,318 um2 and
-# +16.9 ps of setup at SS. The spares may add at most 300 um2.
+# Goals of release 1.6
+# Release 1.4 gave 106.9 mW (an estimate, as is this goal), 15,496 um2 and
+# +25.6 ps of setup at SS. The mend adds a few dozen cells, and the new
+# reset budgets may add buffers.
 [[goal]]
 figure = "power_mw"
 max = 107.5
@@ -36,8 +47,8 @@ figure = "cell_area_um2"
 max = 15650
 
 [[goal]]
-figure = "setup_slack_ns"
-min = 0.0137
+figure = "hold_slack_ns"
+min = 0.0
 
 # Faults for the own checks
 # Each damages one input of one check. The equivalence fault damages the

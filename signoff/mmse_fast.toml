@@ -1,5 +1,5 @@
-# Release 1.5: the 1351.68 MHz grade, a new layout of the release 1.4 RTL in
-# the place of release 1.4
+# Release 1.7: the 1351.68 MHz grade of the release 1.6 RTL, in the place
+# of release 1.4
 include = ["signoff/mmse_fast.limits.toml", "signoff/mmse_common.toml"]
 name = "mmse_fast"
 design = "fast/design.json"
@@ -15,15 +15,25 @@ sdc = ["fast/constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# rst_n's assertion budget
+# The assertion reaches in_ready through reset_sync in the same cycle, so the
+# path shares the 739.8 ps period with in_ready's 366 ps output budget, the
+# uncertainty and the derates, and the SoC asserts rst_n within 110 ps
+# (integration notes, Resets).
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.11]
+
 [files]
 synth = "build/mmse_fast/synth.v"
 def = "build/mmse_fast/final.def"
 gds = "build/mmse_fast/final.gds"
 
-# The SoC keeps the abstract of release 1.4, so the grade is compared with
-# the final layout of 1.4 from the same build.
+# The SoC keeps the abstract of release 1.4, rebuilt by make frozen-start
+# from its last commit.
 [frozen]
-start = "build/mmse_release/final.def"
+start = "build/release_1.4/source/build/mmse_release/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
 # Goals of the grade
