@@ -220,6 +220,61 @@ foreach {buffer read_term write_term} $macro_buffers {
             [[[$buffer findITerm A] getNet] getName] [expr {[clock_arrival $macro_pin] - $mean}]]
     }
 }
+
+# Lane clock gates
+# The builder balances the gated lane subtrees against the free-running tree
+# coarsely. In the grade the lanes' registers, four fifths of all, came about
+# 18 ps before the free-running registers once the tree stood, and after
+# routing the register mean that they set lay up to 34 ps before the port
+# registers. Where lane_gate_buffer names a cell, each lane gate whose
+# registers come more than lane_gate_window before the free-running ones
+# takes that buffer in front of its clock pin.
+if {$lane_gate_buffer ne ""} {
+    proc mean_arrival {pins} {
+        set sum 0.0
+        foreach pin $pins {
+            set sum [expr {$sum + ([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+        }
+        return [expr {$sum / [llength $pins]}]
+    }
+    set free_pins {}
+    foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+        if {![string match gen_lane* [get_full_name $pin]]} { lappend free_pins $pin }
+    }
+    set free_mean [mean_arrival $free_pins]
+    set lane_master [$db findMaster $lane_gate_buffer]
+    set lane_gates {}
+    foreach gate [get_cells {gen_lane*.u_lane.u_clock_gate.u_icg}] {
+        set lane [lindex [split [get_full_name $gate] .] 0]
+        set pins [get_pins -of_objects [get_cells -filter "is_sequential" $lane.*] -filter "is_clock"]
+        set lead [expr {$free_mean - [mean_arrival $pins]}]
+        lappend lane_gates $gate $pins
+        if {$lead <= $lane_gate_window} continue
+        set inst [$block findInst [get_full_name $gate]]
+        set name [string map {[ _ ] _ . _} $lane]
+        set buffer [odb::dbInst_create $block $lane_master clkbuf_gate_$name]
+        set output [odb::dbNet_create $block clknet_gate_$name]
+        $output setSigType CLOCK
+        set clock_term [$inst findITerm CLK]
+        set input [$clock_term getNet]
+        $clock_term disconnect
+        [$buffer findITerm A] connect $input
+        [$buffer findITerm Y] connect $output
+        $clock_term connect $output
+        lassign [$inst getLocation] x y
+        $buffer setLocation [expr {$x - [$lane_master getWidth]}] $y
+        $buffer setPlacementStatus PLACED
+        puts [format "Clock tree: %s %.1f ps before the free-running registers, behind %s" $lane $lead [$buffer getName]]
+    }
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+    set free_mean [mean_arrival $free_pins]
+    foreach {gate pins} $lane_gates {
+        puts [format "Clock tree: %s %+.1f ps from the free-running registers" \
+            [lindex [split [get_full_name $gate] .] 0] [expr {[mean_arrival $pins] - $free_mean}]]
+    }
+}
 report_clock_latency
 report_clock_skew
 

@@ -30,6 +30,9 @@ set clock_macro_gate ICGx4_ASAP7_75t_L
 set macro_clock_lead 5
 set macro_tap_reach 30
 set taps_per_net 2
+# Lane gates keep the clock that the tree builder gives them.
+set lane_gate_buffer ""
+set lane_gate_window 8.0
 
 # Repair after the tree
 # Hold is repaired to 10 ps, so that it stays met once the wires are
