@@ -13,7 +13,7 @@ include flow/grade.mk
 
 .PHONY: ci ci-rtl ci-layout ci-routed ci-proof standard-check model cases bench-source bench function xprop rotation wrap power-use power-groups hold-buffers \
 	early routed scan equiv vt-mix clock-report signoff floorplan-picture timing-excerpt check-floorplan check-spares plant-extra-hold-buffers \
-	macro-slack equiv-routed checks
+	macro-slack equiv-routed checks reset-paths
 
 # What CI runs on every landing: the model, then the RTL checks on CPUs 8 to
 # 14 beside the layout of the 1351.68 MHz grade on CPUs 0 to 7. Once the
@@ -100,7 +100,11 @@ power-groups:
 
 # Hold buffers of the final layout, in all and on the input ports' paths,
 # against the aims of the release
-HOLD_BUFFER_AIMS := 2000 1100
+# Release 1.6 clocks its register files from -24.7 to +81.5 ps of the
+# register mean at SS (1.4: -10.7 to +14.3), since their clock buffers take
+# tree nets within 30 um, and about 190 more hold buffers sit on the channel
+# sets' write data: 2,226 in all against 1,802 in 1.4 (run 45).
+HOLD_BUFFER_AIMS := 2300 1100
 
 hold-buffers: finish
 	MMSE_STAGE=final MMSE_HOLD_BUFFER_AIMS="$(HOLD_BUFFER_AIMS)" $(call layout_step,scripts/hold_buffers.tcl) > $(LOGS)/hold_buffers.log 2>&1 \
@@ -159,6 +163,17 @@ macro_slack = for corner in SS FF; do \
 
 macro-slack: finish
 	@$(call macro_slack,$(MMSE_BUILD)/final.def,$(MMSE_BUILD)/final.spef,$(LOGS)/macro_slack)
+
+# Worst slack of the reset assertion paths through the synchronizer's clear
+# arcs, and the path from rst_n to in_ready, at SS and FF on the final
+# layout; $(call reset_paths,DEF,SPEF,LOG)
+reset_paths = for corner in SS FF; do \
+	MMSE_CORNER=$$corner MMSE_LAYOUT=$(1) MMSE_SPEF=$(2) $(call open_layout_step,scripts/reset_paths.tcl) > $(3)_$$corner.log 2>&1 \
+		|| { grep "^Reset paths" $(3)_$$corner.log || tail -5 $(3)_$$corner.log; exit 1; }; \
+	grep -h "^Reset paths" $(3)_$$corner.log; done
+
+reset-paths: finish
+	@$(call reset_paths,$(MMSE_BUILD)/final.def,$(MMSE_BUILD)/final.spef,$(LOGS)/reset_paths)
 
 # Picture of the routed block with its cells coloured by floorplan column,
 # cut to 64 colours for the README (doc/images/floorplan.png)

@@ -29,5 +29,7 @@ frozen-pins: frozen-start
 frozen-pins-check: frozen-start
 	python3 scripts/def_pins.py $(RELEASE_START_DEF) flow/frozen_pins.txt --check
 
+# The copy is no git work tree, so its manifest names this repository's
+# commit, which names the start in RELEASE_START_COMMIT.
 handoff-1.4: frozen-start
-	$(MAKE) -C $(RELEASE_START_DIR)/source --no-print-directory handoff
+	$(MAKE) -C $(RELEASE_START_DIR)/source --no-print-directory handoff HANDOFF_REPOSITORY=$(CURDIR)

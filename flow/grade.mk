@@ -45,7 +45,7 @@ grade-source:
 
 # Stages and own checks of the grade
 GRADE_STEPS := synth floorplan place cts global_route route eco finish check-floorplan vt-mix clock-report \
-	macro-slack hold-buffers check-spares scan floorplan-picture plant-extra-hold-buffers
+	macro-slack hold-buffers check-spares scan floorplan-picture plant-extra-hold-buffers reset-paths
 .PHONY: $(addprefix grade-,$(GRADE_STEPS))
 $(addprefix grade-,$(GRADE_STEPS)): grade-source
 	$(grade_make) $(patsubst grade-%,%,$@)

@@ -8,7 +8,8 @@ from built import build_dir, fail, rewrite
 REGISTER = "u_in_link.active$"
 COMPLEMENTS = {"NOR2": "OR2x2", "OR2": "NOR2x1", "NAND2": "AND2x2", "AND2": "NAND2x1",
                "BUF": "INVx2", "INV": "BUFx2", "AOI21": "AO21x1", "AO21": "AOI21x1",
-               "OAI21": "OA21x2", "OA21": "OAI21x1"}
+               "OAI21": "OA21x2", "OA21": "OAI21x1", "AND3": "NAND3x1", "NAND3": "AND3x1",
+               "OR3": "NOR3x1", "NOR3": "OR3x1"}
 
 
 def swap(text):
