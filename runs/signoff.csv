@@ -6,8 +6,8 @@ mmse,bench_waiting_subbands_max,3
 mmse,cell_area_um2,15495.6
 mmse,core_area_um2,29564.7
 mmse,die_area_um2,31078.7
-mmse,excepted_endpoints,684
-mmse,exceptions,18
+mmse,excepted_endpoints,678
+mmse,exceptions,16
 mmse,hold_slack_ns,0.006734
 mmse,max_delays_ns,10.8138
 mmse,period_ns,0.8138
@@ -15,7 +15,7 @@ mmse,power_mw,106.863
 mmse,setup_slack_ns,0.025569
 mmse,synth_cells,89756
 mmse,timed_endpoints,69000
-mmse,wire_length_um,987490
+mmse,wire_length_um,948388
 mmse_eco1,bench_steady_from_ns,8416.35
 mmse_eco1,bench_steady_to_ns,47063.4
 mmse_eco1,bench_subband_cycles,2384
