@@ -1043,3 +1043,108 @@ at TT), and the area against the fixed outline.
        about 1.0% for the grade, against 3%.
      - sign-off's ir check on the grade
      - closed, run 37: 1.02% on VSS and 1.00% on VDD
+
+
+Release 1.6: events after a core reset and the reset budgets
+------------------------------------------------------------
+
+The wait of the event crossing after a core reset and the new reset
+assertion budgets (*Markermeer-MMSE specification*, sections Crossings and
+Resets, and the interface's sections Timing budgets and Counters) were
+reviewed from the requirements, the specification, the interface, the
+integration notes and the two functional SDCs alone, before sign-off. The
+reviewer worked the crossing through every ``apb_clk`` phase at both
+periods, with first stages resolving either way, and timed a small netlist
+of the ``in_ready`` path with the kit's cells at SS, without wires. Rows T1
+to T7 are the findings. The review found sound the length of the wait at
+both periods (the first new request comes at least 57 ``clk`` cycles after
+the drop, 42.2 ns at 739.8 ps, against 33.3 ns by which any acknowledge of
+the dropped request has come and gone), that a dropped request is counted at
+most once with its own payload, that an APB reset needs no wait, the
+latency after the wait, every other path from the reset ports, and that the
+timer's clear-arc setting survives into the SDC that the views carry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 29 20 8
+
+   * - row
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run that covers it
+     - status
+   * - T1
+     - The integration notes still promised 366 ps for ``rst_n`` while the
+       SDCs assumed 150 and 110 ps, and the interface gave no reset budget.
+       At 366 ps the ``in_ready`` path has 56.8 ps at 813.8 ps and -17.2 ps
+       at 739.8 ps, and a small netlist of it takes 157 ps at SS without
+       wires, so ``in_ready`` is still 1 at the SoC's edge and a beat is
+       taken and lost.
+     - high
+     - The interface's budget table and the integration notes give both
+       resets' assertion budgets by grade and say why 366 ps cannot be met.
+     - sign-off's slack of both grades with the new SDCs
+     - open
+   * - T2
+     - Cutting the hold check of both synchronizer flops also cuts stage
+       1's removal check. A release at 0 ps after the mean arrival reaching
+       stage 1 before its edge makes ``in_ready`` and ``wt_valid`` rise at
+       the second edge after ``rst_n`` rises, not the third, and the first
+       request at the 50th edge.
+     - medium
+     - Only the second flop's removal check is cut (its data input holds 0
+       when the reset ends). The first keeps it, so the edge counts hold
+       for a release within the SDC's budget.
+     - sign-off's removal checks at FF
+     - open
+   * - T3
+     - Clearing after a clean stop does not number subbands exactly: a
+       framing error just before a faulty subband's last beat keeps a
+       crossing busy, and the subband's events are counted up to about
+       150 ns after the last beat while ``busy`` reads 0 by 30 ns.
+     - medium
+     - The interface counts events up to fifteen ``apb_clk`` cycles after
+       the last beat when a crossing is in progress, and clears for exact
+       numbering once ``busy`` is 0 and 15 more ``apb_clk`` cycles have
+       passed.
+     - statement
+     - closed, by statement
+   * - T4
+     - The specification compared 35.5 ns with 30 ns and two ``clk``
+       cycles, left out the crossing wire's bound of one cycle and the
+       acknowledge's fall (40 ns + 4T by its own figures), and did not say
+       that the core waits for a synchronized acknowledge of 0.
+     - low
+     - The specification gives the chain from the drop: the last take at
+       T + 20 ns, the acknowledge seen by 20 ns + 5T and gone by 30 ns +
+       4T, the first new request at least 57T after the drop and only
+       while the synchronized acknowledge reads 0.
+     - ``+test=core_reset`` (both seeds), with its sweep of a framing error
+       2 to 21 cycles after a subband's last beat
+     - open
+   * - T5
+     - "An event raised in the last cycles before the reset can be lost"
+       had no bound, though an event merged behind a crossing up to 136
+       cycles earlier, or held in the wait when a second core reset comes,
+       is lost too.
+     - low
+     - The interface bounds it by one crossing (ten ``apb_clk`` cycles)
+       and names the second reset.
+     - statement
+     - closed, by statement
+   * - T6
+     - The table of the interface still said that an access cut by
+       ``apb_rst_n`` does not complete, against the new paragraph on a
+       master that holds it through the reset.
+     - low
+     - The table gives both cases.
+     - statement
+     - closed, by statement
+   * - T7
+     - A crossing of 100 ns was given as 123 ``clk`` cycles, true at
+       813.8 ps only. At 739.8 ps it is 136.
+     - low
+     - Both figures are given.
+     - statement
+     - closed, by statement

@@ -2,115 +2,69 @@ Markermeer-MMSE integration notes
 =================================
 
 ``mmse`` is a hard macro of 197.10 by 157.68 um (31,079 um2) with its outline
-fixed at RTL freeze. Release 1.3 holds 104,095 placed cells and 15 register
+fixed at RTL freeze. Release 1.6 holds 104,503 placed cells and 15 register
 files. The SoC carries four instances, one per 100 MHz carrier. The ports,
 registers and their behaviour are specified in *Markermeer-MMSE interface*.
 
-Every figure below is of release 1.3 and comes from whole sign-off run 22 of
-``runs/`` (``make signoff`` on a clean clone) or from ``make handoff`` on the
-same routed database, unless the text names another run. Release 1.4 keeps
-them, since it changes no cell, and the figures of its own section come from
-runs 23 and 27. Figures marked
-(est.) rest on the register files' typical-only timing view, or on their
-power, which is only what their view and the limits state.
+Every figure below is of release 1.6 at 1228.8 MHz and comes from whole
+sign-off run RUN_BASE of ``runs/`` or from ``make handoff`` on the same
+routed database, unless the text names another run. Release 1.7, the
+1351.68 MHz grade, has a section of its own. Figures marked (est.) rest on
+the register files' typical-only timing view, or on their power, which is
+only what their view and the limits state.
 
-Release 1.5: the 1351.68 MHz grade
+Releases 1.6 and 1.7
+--------------------
+
+Releases 1.6 and 1.7 take the place of releases 1.4 and 1.5. Both are new
+layouts of the 1.6 RTL in the outline of 1.4, with the same pins, pin order
+and M7 supply straps, and sign-off's frozen comparison holds their ports,
+pins, pin order and outline to the final layout of 1.4. Every mask and every
+view is new: layout, abstract, netlist, parasitics, timing models and SDC.
+``make compare-views`` and ``make grade-compare-views`` hold each grade's
+LEF outline and pins and its models' pins to the views of 1.4, and record
+the rest. RELEASE reads 0x00000106 in both grades, so software knows the RTL
+from it and the SoC knows the grade from the views that it was given.
+
+For software, a framing error right after a core reset is now counted once,
+with its flag, and the first event after a core reset is counted at the
+earliest five ``apb_clk`` cycles after the 51st ``clk`` edge after ``rst_n``
+rises (*Markermeer-MMSE interface*, Counters). For the SoC, ``rst_n`` has an
+assertion budget of 150 ps in 1.6 and 110 ps in 1.7, where 1.4 and 1.5
+promised 366 ps (see Resets), and the SDC of ``func`` enables timing through
+the reset synchronizer's clear arcs, a line that a top's own constraints
+must carry too when it times the block flat.
+
+Release 1.7: the 1351.68 MHz grade
 ----------------------------------
 
-Release 1.5 is a second grade of release 1.4 for an SoC that runs the core
-clock at 1351.68 MHz (739.8 ps), eleven times the sample rate. It is a new
-layout of the 1.4 RTL, unchanged, in the outline of 1.4 with the same pins,
-pin order and M7 supply straps, so either grade drops into the same place.
-Every mask is new, since every cell has moved. The SoC takes all of the
-grade's views: layout, abstract, netlist, parasitics, timing models and
-SDC. The abstract's outline, pins and pin order equal those of 1.4, and
-``make grade-compare-views`` holds them so. RELEASE reads 0x00000104 in both
-grades, so software cannot tell them apart, and the SoC knows the grade
-from the views it was given. The figures of this section come from whole
-sign-off run 37 (``make signoff`` on a clean clone of the grade's design
-commit) and from ``make grade-handoff`` on the same layout.
+Release 1.7 is the grade of release 1.6 for an SoC that runs the core clock
+at 1351.68 MHz (739.8 ps), eleven times the sample rate. Its figures come
+from run RUN_FAST. The port budgets keep their picoseconds, and ``rst_n``
+has 110 ps. The grade uses SLVT on its worst paths (FAST_VT), within the
+SoC's limits of at most 32% SLVT and at least 35% RVT. Its power is
+FAST_POWER at TT in the sustained workload (est.), with the same double
+count of the register files as 1.6, and its static drop FAST_IR (est.) on
+the worst rail. The mean ``clk`` arrival at the registers is FAST_MEAN at
+SS, and the SoC balances its tree to that figure for this grade. Each lane
+clock gate takes a buffer in front of its clock pin, so that the lanes'
+registers, four fifths of all, are clocked with the free-running ones, and
+the registers on port paths lie within FAST_PORT of the mean at SS, against
+the 37.0 ps (5% of the period) that the limits allow. Setup slack is
+FAST_SETUP at SS and hold slack FAST_HOLD at FF with the budgets below.
 
-The port budgets keep their picoseconds: 366 ps in and out on the input
-link, 326 ps on the weight link, 448 ps into and 407 ps out of the sample
-bus, all counted from the mean ``clk`` arrival at the registers, and 4 ns on
-APB. The grade uses SLVT on its worst paths (7.9% of the cells, with 22.7% LVT and 69.4% RVT), within the SoC's
-limits of at most 32% SLVT and at least 35% RVT. Its power is 115.6 mW at
-TT in the sustained workload (est.), with the same double count of the
-register files as 1.4, and its static drop 1.02% (est.) on the worst
-rail. The mean ``clk`` arrival at the registers is 284.2 ps at SS, and
-the SoC balances its tree to that figure for this grade.
+Earlier releases
+----------------
 
-The grade's timing models differ from those of 1.4 on almost every arc,
-since every path is new (``make grade-compare-views`` records them in
-``build/mmse_fast/reports/views.rpt``). The pins and their directions are
-the same. Three differences matter to the SoC:
-
-* The APB arcs are up to 193 ps shorter at SS. The grade's netlist holds
-  the RELEASE decode as synthesis made it from the 1.4 RTL, where 1.4 has it
-  on spare cells, and its cells are sized for the faster clock. The models
-  of 1.4 have 16 combinational arcs more, from
-  ``apb_paddr[10]``, ``apb_paddr[11]``, ``apb_psel`` and ``apb_penable`` to
-  ``apb_prdata[2]``, ``apb_prdata[8]`` and ``apb_pslverr``, that the
-  grade's decode does not have.
-* ``scan_en`` presents 1.3 fF to its driver in place of 10.9 fF.
-* Some ``bus_out_data`` outputs switch up to 154 ps slower at FF into the
-  largest load of the tables. At the 5 fF of the boundary model they stay
-  within the port budget.
-
-The registers on port paths lie within 31.9 ps of the mean at SS, against
-the 37.0 ps (5% of the period) that the limits allow, where 1.4 keeps 19.1
-ps. Setup slack is +16.5 ps at SS and hold slack +4.3 ps at FF with the
-budgets above.
-
-Release 1.4
------------
-
-Release 1.4 is release 1.3 with the read-only register RELEASE at 0x024,
-which reads 0x00000104, made in the metal and via layers alone (see the
-*Markermeer-MMSE specification*, section Metal fix of release 1.4). Every
-cell, tap and filler of 1.3 stays where it is, and 14 spare cells of three
-groups beside the APB logic carry the new logic. The SoC re-makes the masks
-of M2, M3, M4, V1, V2 and V3 and keeps every other mask of 1.3. The abstract
-is that of 1.3. The layout, the netlist, the parasitics and the timing
-models are new, and the models differ from those of 1.3 only on the arcs of
-the APB ports: the arcs into ``apb_prdata`` and ``apb_pslverr`` are up to
-112 ps longer at SS, with more than 1.4 ns of their 2 ns still in hand. The
-SoC's LVS and gate-level runs take the 1.4 netlist.
-
-Software reads RELEASE once after reset. Releases 1.0 to 1.3 answer a read
-of 0x024 with 0 and ``apb_pslverr`` at 1, and release 1.4 with 0x00000104
-(major 1 in bits 15:8, minor 4 in bits 7:0) and ``apb_pslverr`` at 0. A
-later release that keeps this register changes its value.
-
-Release 1.3
------------
-
-Release 1.3 is a new layout of the 1.2 design with groups of spare cells in
-its base layers, for metal-only fixes after tape-out (see Spare cells).
-Nothing changes at the boundary: the ports, the registers, the pins and
-their order and the outline are those of release 1.2, which sign-off
-compares with the 1.2 layout, so the SoC takes 1.3 with the abstract of 1.2.
-The placement of the logic, the clock tree and the scan chains are those of
-1.2, and the spares moved aside only the cells that they landed on. Power
-rises by 0.5 mW and the timing models carry the new layout's slacks.
-
-Release 1.2
------------
-
-Release 1.2 is a new layout of the 1.1 design in which every register file's
-read and write clocks are gated by their port's access. Nothing changes at
-the boundary: the ports, the registers, the pins and their order and the
-outline are those of release 1.1, which sign-off compares with the 1.1
-placement, so the SoC takes 1.2 with the abstract of 1.1. What moves is the
-power, which now follows the workload (see Power), and the timing models,
-which carry the new layout's insertion delay and slacks (see Clock). Scan
-chains hold the same registers, though the chains are stitched afresh by
-location, so a 1.1 pattern does not fit 1.2 (see Test).
-
-Release 1.1 added the read-only register FIRST_FAULT at 0x020. Software that
-must run on 1.0 as well can read 0x020 once after reset: release 1.0 answers
-with ``apb_pslverr`` at 1, later releases without it. Releases 1.1, 1.2 and
-1.3 cannot be told apart by software, and 1.4 answers at 0x024.
+Release 1.5 was the 1351.68 MHz grade of the 1.4 RTL. Release 1.4 was
+release 1.3 with the read-only register RELEASE at 0x024 (0x00000104) made
+in the metal and via layers alone. Release 1.3 was a new layout of the 1.2
+design with groups of spare cells, and release 1.2 gated every register
+file's clocks by its port's access. Release 1.1 added FIRST_FAULT at 0x020.
+Their notes are ``doc/release_1.1.rst`` to ``doc/release_1.5.rst``.
+Software that finds ``apb_pslverr`` at 1 on a read of 0x024 knows that the
+block is release 1.3 or older, and releases 1.1, 1.2 and 1.3 cannot be
+told apart by software.
 
 Views
 -----
@@ -147,12 +101,15 @@ SDC by the timing tool, and the netlist is linked against the kit's libraries.
 The netlist is not simulated there. Its equivalence with the RTL is the job
 of ``make equiv``.
 
-A few port arcs of each func model of releases 1.0, 1.1 and 1.3 were
-compared with the flat block at the same corner (``runs/handoff_arcs.rst``).
-Every model figure lies on the safe side of the flat one or within 0.1 ps of
-it. The largest gap is the hold of ``apb_psel``, where the model asks for
-2.7 to 5.9 ps more than the block needs in release 1.3 (2.8 to 6.1 ps in
-1.1). The shift models were not compared.
+The read-back compares nine port arcs of each func model with the flat
+block at the same corner (``runs/handoff_arcs.rst`` gives the method). Every
+model figure of 1.6 lies on the safe side of the flat one. The largest gap
+is the hold of ``apb_psel``, where the model asks for 2.8 to 6.0 ps more
+than the block needs (2.7 to 5.9 ps in release 1.3). The shift models were
+not compared.
+
+``make handoff`` builds the views of 1.6 in ``build/mmse/handoff`` and
+``make grade-handoff`` those of 1.7 in ``build/mmse_fast/handoff``.
 
 The stand-alone SDC counts the port budgets from the mean register arrival
 of its corner, written as a number, so there is one file per mode and
@@ -192,16 +149,17 @@ own, so that the macro is clocked a little before the registers around it.
 ======  ====================================  ===========================
 corner  ``clk``, mean arrival at registers    ``apb_clk``, mean arrival
 ======  ====================================  ===========================
-SS      285.2 ps                                71.6 ps
-TT      210.5 ps                                52.2 ps
-FF      168.6 ps                                41.2 ps
+SS      266.7 ps                                71.0 ps
+TT      197.2 ps                                51.8 ps
+FF      158.4 ps                                40.9 ps
 ======  ====================================  ===========================
 
 The port budgets count from that mean arrival, so the SoC balances its tree
 to the block's registers and not to the ``clk`` pin. The Liberty models carry
 the insertion delay in their arcs. The registers on port paths lie within
-19.1 ps of the mean at SS, against the 40.7 ps (5% of the period) that
-the limits allow (17.7 ps in release 1.2).
+38.9 ps of the mean at SS by sign-off's count, against the 40.7 ps (5% of
+the period) that the limits allow, and within 30 ps on the project's own
+clock report (19.1 ps in release 1.4).
 
 ============  =========  =========  ===============================
 interface     in, max    out, max   counted from
@@ -212,24 +170,25 @@ sample bus    448 ps     407 ps     mean ``clk`` arrival
 APB           4 ns       4 ns       mean ``apb_clk`` arrival
 ============  =========  =========  ===============================
 
-The minimum input and output delays are 0 on every interface. Setup slack is
-+25.6 ps at SS and hold slack +6.7 ps at FF with these budgets (+16.9 and
-+6.0 ps in release 1.2). Paths into and out of the register files rest on
-their typical-only view, doubled in margin by the constraints, so their
-slack is an estimate. On the flow's extraction (``make macro-slack``) the
-worst of them has +56.6 ps of setup at SS into a register file and +38.0 ps
-out of one, and +18.7 ps of hold at FF into one and +155.7 ps out of one. The
-worst setup paths of the block are lane multiplier paths in this release.
-The 30 register-file gate enables have +95.7 ps of setup and +103.7 ps of
-hold, and no port reaches one.
+The minimum input and output delays are 0 on every interface, and the
+resets have the assertion budgets of Resets. Setup slack is +26.3 ps at SS
+and hold slack +5.6 ps at FF with these budgets (+25.6 and +6.7 ps in
+release 1.4). The worst setup path is the assertion of ``rst_n`` to a
+register of the weight link at the east edge. Paths into and out of the
+register files rest on their typical-only view, doubled in margin by the
+constraints, so their slack is an estimate. On the flow's extraction
+(``make macro-slack``) the worst of them has +33.6 ps of setup at SS into a
+register file and +43.7 ps out of one, and +7.8 ps of hold at FF into one
+and +149.0 ps out of one. The 30 register-file gate enables have +104.9 ps
+of setup and +78.5 ps of hold, and no port reaches one.
 
 Power
 -----
 
-Sign-off gives 106.9 mW (est.) at TT for the workload run of the testbench
-(the sustained workload at the full clock rate), against 106.4 mW in
-release 1.2 and 188.6 mW in release 1.1. Of this, 38.7 mW is charged to the
-15 register files and the rest to the logic, of which 11.2 mW is the clock
+Sign-off gives 106.7 mW (est.) at TT for the workload run of the testbench
+(the sustained workload at the full clock rate), against 106.9 mW in
+release 1.4 and 188.6 mW in release 1.1. Of this, 38.7 mW is charged to the
+15 register files and the rest to the logic, of which 11.4 mW is the clock
 tree and 2.0 mW leakage. The spare cells add about 0.5 mW, mostly at the
 spare flops' clock pins.
 
@@ -245,11 +204,11 @@ should take the port use of its own traffic.
 The register-file figure counts each macro twice. The limits add 1.2 mW a
 macro, which is what the IR target assumes for a macro, on top of the kit's
 view. The SoC's power analysis should take the view's share alone, or about
-88.9 mW for the block at TT in this workload.
+88.7 mW for the block at TT in this workload.
 
 The block's supply pins are its M7 straps (``VDD`` and ``VSS``). Sign-off
 feeds each rail over the whole of these straps and reads a static drop of
-0.89% (est.) on the worst rail at the power above, against the limit of 3%. This
+0.99% (est.) on the worst rail at the power above, against the limit of 3%. This
 drop covers only the block, from its M7 straps down to the cells. The drop in
 the SoC's grid down to the M7 straps comes on top and must be budgeted at the
 top, with straps on M8 dense enough to feed every M7 strap of the block.
@@ -265,11 +224,24 @@ The SoC keeps the following reset timing:
   ``apb_clk`` running.
 * Either reset can be asserted in any cycle, and the two can be released in
   either order.
-* ``rst_n`` is asserted from a register on ``clk`` within the 366 ps input
-  budget of the west edge, and ``apb_rst_n`` from a register on ``apb_clk``
-  within 4 ns. ``in_ready`` and ``apb_pready`` then fall before the edge that
-  would complete a transfer. An assertion from another source still resets
-  the block, but a transfer at the nearest edge can be acknowledged and lost.
+* ``rst_n`` is asserted from a register on ``clk`` within 150 ps of the
+  mean ``clk`` arrival at the block's registers (110 ps in the 1351.68 MHz
+  grade), and ``apb_rst_n`` from a register on ``apb_clk`` within 4 ns.
+  ``in_ready`` and ``apb_pready`` then fall before the edge that would
+  complete a transfer, and every register of the domain takes the reset at
+  that edge. An assertion from another source still resets the block, but a
+  transfer at the nearest edge can be acknowledged and lost.
+
+The assertion reaches ``in_ready`` through the reset synchronizer's clear arc
+in the same cycle, so the path from ``rst_n`` to ``in_ready`` shares the
+period with ``in_ready``'s output budget of 366 ps, the 25 ps of
+uncertainty and the derates between the two budgets' reference arrivals
+(about 47 ps at SS). The path itself takes about 170 ps in the grade and
+200 ps at 1228.8 MHz, of which the two port buffers are half. Releases 1.4
+and 1.5 promised 366 ps for ``rst_n`` and did not time the path. That
+promise leaves 56.8 ps for it at 1228.8 MHz and nothing at 1351.68 MHz, and
+no release meets it. The SoC should assert ``rst_n`` from a register placed
+beside the block's west edge (``rst_n`` is 23.6 um up that edge).
 
 A core reset loses the subbands in flight, up to three of them. The sender
 starts again with beat 0, and the weight receiver must accept a subband of
@@ -291,8 +263,12 @@ Regularization floor
 
 The SoC must keep every pivot at or above 2^-8 of full scale (128 as a stored
 integer), which it does by keeping sigma^2 at or above 2^-8 of the full scale
-of G. Below the floor the block still matches the reference model bit for bit,
-but the weights lose accuracy. Such a pivot clamps a scaling shift, so the
+of G. Above the floor the error against exact arithmetic grows with the
+condition of G, from under 1% for full-rank channels to about 35% of W and
+8% of the detected signal W H for rank-1 channels at the floor (the
+specification's section Guard bits and the regularization floor gives the
+figures). Below the floor the block still matches the reference model bit
+for bit, but the weights lose accuracy. Such a pivot clamps a scaling shift, so the
 subband leaves with ``wt_clip`` at 1 and is counted in CLIP_COUNT. A pivot at
 or below 0 gives ``wt_fault`` and zero weights instead.
 
@@ -309,19 +285,19 @@ edges in a corridor near the east edge.
 Test
 ----
 
-The block has full scan with eight chains of 16,317 registers in all.
+The block has full scan with eight chains of 16,321 registers in all.
 
 =====  ===========  =========  ===========
 chain  clock        registers  wire length
 =====  ===========  =========  ===========
-0      ``clk``      2,307      3,820 um
-1      ``clk``      2,307      3,503 um
-2      ``clk``      2,307      2,983 um
-3      ``clk``      2,307      3,912 um
-4      ``clk``      2,307      3,570 um
-5      ``clk``      2,307      2,950 um
-6      ``clk``      2,306      3,689 um
-7      ``apb_clk``  169        260 um
+0      ``clk``      2,308      3,690 um
+1      ``clk``      2,308      3,617 um
+2      ``clk``      2,308      2,959 um
+3      ``clk``      2,308      3,867 um
+4      ``clk``      2,308      3,521 um
+5      ``clk``      2,308      3,007 um
+6      ``clk``      2,304      3,803 um
+7      ``apb_clk``  169        248 um
 =====  ===========  =========  ===========
 
 The tester drives ``scan_en``, ``scan_mode``, ``scan_in[7:0]``, ``clk`` and
@@ -330,11 +306,10 @@ The tester drives ``scan_en``, ``scan_mode``, ``scan_in[7:0]``, ``clk`` and
 with 4 ns outside the block. ``scan_mode`` holds both synchronized resets
 inactive. In functional operation the SoC holds ``scan_en`` and
 ``scan_mode`` at 0. ``make scan`` shifts a pattern through every chain of
-the routed netlist. The chains hold the registers of release 1.1 but are
-stitched afresh by location on the new placement, so their order differs
-and a 1.1 pattern does not fit 1.2. Release 1.3 has the placement of 1.2, so
-its chains are those of 1.2, and the spare flops are on none of them. The
-register files are not on the chains.
+the routed netlist. Each new layout stitches its chains afresh by location,
+so a pattern of 1.4 does not fit 1.6 or 1.7, and the 1.6 RTL has four
+registers more (the wait of the event crossing). The spare flops are on
+none of the chains, and neither are the register files.
 In shift their clock gates are open, so both clock pins of every macro see
 every shift edge and the macros are written wherever the shifted state
 leaves an enable high. Their content is undefined after shift.
@@ -361,7 +336,7 @@ SPEF and timing models with the same LEF.
 Threshold flavours
 ------------------
 
-The routed block holds 74,457 RVT cells (71.5%) and 29,638 LVT cells (28.5%)
+The routed block holds 73,936 RVT cells (70.8%) and 30,567 LVT cells (29.2%)
 and no SLVT, against the limits of at most 32% SLVT and at least
 35% RVT.
 Taps, fill and macros are left out of the count.
@@ -371,11 +346,19 @@ Open items
 
 * Sign-off's power counts the register files twice, as described under
   Power.
-* The hold model of ``apb_psel`` is up to 6.1 ps pessimistic, and the cause
-  is not traced.
-* The input link and bus-in port paths carry 1,070 hold buffers, which
-  sign-off needs: the 5% derates, the hold uncertainty and the library's hold
-  time ask about 45 ps of a port path whose own delay is 21 to 30 ps
-  (*Runs*, gated register-file clocks).
+* The hold model of ``apb_psel`` is up to 6.0 ps pessimistic in the views of
+  1.6 (the read-back's arc comparison with the flat block, 2.8 to 6.0 ps
+  from FF to SS), and the cause is not traced.
+* The input link and bus-in port paths carry 891 hold buffers in 1.6 and
+  749 in 1.7, which sign-off needs: the 5% derates, the hold uncertainty and
+  the library's hold time ask about 45 ps of a port path whose own delay is
+  21 to 30 ps (*Runs*, gated register-file clocks).
+* ``rst_n`` cannot have the 366 ps that releases 1.4 and 1.5 promised (see
+  Resets). The block meets 150 ps in 1.6 and 110 ps in 1.7.
+* Release 1.6 has 2,226 hold buffers in all, against 1,802 in 1.4, since its
+  register files are clocked from -24.7 to +81.5 ps of the register mean at
+  SS. Its port registers lie within 38.9 ps of the mean by sign-off's count,
+  close to the 40.7 ps allowed. The lane gate buffers that keep the grade's
+  tree balanced were not tried on 1.6.
 * The LEF abstract carries no antenna data. ASAP7 has no antenna rules, so
   none were checked.

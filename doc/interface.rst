@@ -19,10 +19,15 @@ weight link       east    clk        326 ps       326 ps
 bus in            north   clk        448 ps
 bus out           south   clk                     407 ps
 APB               west    apb_clk    4 ns         4 ns
+rst_n             west    clk        150 ps
+apb_rst_n         west    apb_clk    4 ns
 ================  ======  =========  ===========  ============
 
 Budgets count from the mean clock arrival at the block's registers, not from
 the clock pin, so the insertion delay of the block's clock tree cancels. The
+resets' budgets are those of their assertion, which reaches ``in_ready`` and
+``apb_pready`` in the same cycle. In the 1351.68 MHz grade ``rst_n`` has
+110 ps. The integration notes give the reasons. The
 port registers are kept on the balanced tree within 30 ps of that mean and get
 no useful skew. Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every
 output drives 5 fF.
@@ -91,13 +96,17 @@ cycle, so the 34 G beats take at least 68 cycles and a whole subband at least
 324 cycles. H^H is taken at one beat a cycle, so after an H^H beat other
 than the last is taken, ``in_ready`` stays 1 in the next cycle.
 
-A subband starts only when the next slot of the rotation, a Gram buffer and
-the channel set of the same number, is free and ``accept`` is 1 as seen
-through its synchronizer. With input waiting, the block holds three subbands
-at once: it takes subband q+2 while q+1 is factored and q is solved. ``in_ready`` is a register
-and cannot look at the beat on offer, so while a start waits the link still
-takes beat 0 into its buffer and then holds ``in_ready`` at 0 until the
-subband starts. No beat is lost.
+A subband starts when the next slot of the rotation, a Gram buffer and the
+channel set of the same number, is free and ``accept`` is 1. The start is
+decided in the cycle after beat 0 is taken, or in the third cycle after a
+beat 0 that cuts a subband, and again in each later cycle while the slot is
+not free. It uses ``accept`` as the core sees it through its synchronizer in
+that cycle, and a beat 0 whose start meets ``accept`` at 0 waits in the link
+until ``accept`` is 1. With input waiting, the block holds three subbands at
+once: it takes subband q+2 while q+1 is factored and q is solved.
+``in_ready`` is a register and cannot look at the beat on offer, so while a
+start waits the link still takes beat 0 into its buffer and then holds
+``in_ready`` at 0 until the subband starts. No beat is lost.
 
 ``in_ready`` falls as soon as ``rst_n`` falls, so a beat offered in the cycle
 in which the reset is asserted is not taken. It stays 0 until the third
@@ -130,13 +139,16 @@ only while it is 1.
 A subband is 256 beats. Beat 16k + j holds row k, columns 4j to 4j+3 of W.
 ``wt_exp``, ``wt_fault`` and ``wt_clip`` hold for all 256 beats. Subbands
 leave in the order in which their beat 0 was taken, and a subband cut by a
-framing error sends nothing. The link can send one beat a cycle while
-``wt_ready`` is 1.
+framing error sends nothing. Once beat 0 is offered, ``wt_valid`` stays 1
+until the last beat of the subband is taken, whatever ``wt_ready`` does, so
+the link sends a beat in every cycle in which ``wt_ready`` is 1. Only a core
+reset ends a subband early.
 
 ``wt_valid`` goes to 0 at the first ``clk`` edge after ``rst_n`` falls. A beat
 offered at that edge with ``wt_ready`` at 1 is still taken, so the SoC can
-receive a subband of fewer than 256 beats. The next subband starts with
-``wt_first``. ``wt_valid`` stays 0 until the third ``clk`` edge after
+receive a subband of fewer than 256 beats. If that beat is the last one, the
+SoC holds the whole subband, but the subband is not counted in
+SUBBAND_COUNT. The next subband starts with ``wt_first``. ``wt_valid`` stays 0 until the third ``clk`` edge after
 ``rst_n`` rises.
 
 Pass-through bus
@@ -182,9 +194,13 @@ which is the value before any update at that edge.
 
 ``apb_pready`` falls as soon as ``apb_rst_n`` falls, so an access whose access
 phase is cut by the reset does not complete and a write in it has no effect.
-``apb_pready`` returns to 1 when the synchronized reset ends, two ``apb_clk``
-edges after ``apb_rst_n`` rises. An access phase that follows completes
-normally against the reset values.
+This holds for a master that is reset with the block. A master that keeps
+``apb_psel`` and ``apb_penable`` at 1 through the reset, as APB wait states
+allow, completes the access once ``apb_pready`` returns, against the reset
+values, and a write in it takes effect then. ``apb_pready`` returns to 1
+when the synchronized reset ends, two ``apb_clk`` edges after ``apb_rst_n``
+rises. An access phase that follows completes normally against the reset
+values.
 
 Registers
 ---------
@@ -204,7 +220,7 @@ address  name           access  reset         content
 0x018    CLIP_COUNT     RO      0x00000000    subbands sent with ``wt_clip`` at 1
 0x01C    FRAMING_COUNT  RO      0x00000000    framing errors
 0x020    FIRST_FAULT    RO      0x00000000    the first faulty subband since the reset or clear
-0x024    RELEASE        RO      0x00000104    the release number, from release 1.4
+0x024    RELEASE        RO      0x00000106    the release number, from release 1.4
 =======  =============  ======  ============  ===================================================
 
 An access to any other address (0x028 to 0xFFF) has no effect, reads 0 and
@@ -225,8 +241,8 @@ CONTROL
 bit    name      access        reset  function
 =====  ========  ============  =====  ==========================================================
 0      accept    RW            1      1 lets the input link start a new subband. At 0 no new
-                                      subband starts, and one whose beat 0 was taken runs to
-                                      the end of its drain.
+                                      subband starts, and one that has started runs to the
+                                      end of its drain.
 1      clear     write 1       0      writing 1 clears the four counters, STATUS bits
                                       2:0 and FIRST_FAULT, and the bit reads 0
 31:2   reserved  RO            0
@@ -236,8 +252,13 @@ A write of CONTROL sets ``accept`` from bit 0. To clear the counters while
 the block keeps working, write 0x3. Writing 0x2 clears them and stops the
 block from starting new subbands.
 
-To stop the block cleanly, we write 0 to CONTROL and wait until STATUS reads
-``busy`` at 0. By then each subband taken earlier has been drained.
+To stop the block cleanly, we write 0 to CONTROL, wait one ``apb_clk``
+cycle, and then read STATUS until ``busy`` is 0. By then every subband that
+has started has been drained. A beat 0 may still wait in the link (Input
+link), and its subband starts when ``accept`` is 1 again. The idle cycle is
+needed because a read right after the write returns ``busy`` as it was at
+the write's own edge, while ``accept`` takes two to three ``clk`` cycles to
+reach the core and a subband can still start in that time.
 
 STATUS
 ~~~~~~
@@ -250,12 +271,16 @@ bit    name      access  reset  function
 2      framing   W1C     0      a framing error occurred
 7:3    reserved  RO      0
 8      busy      RO      live   a Gram buffer or channel set holds a subband that is being
-                                received, factored, solved or drained
+                                received, factored, solved or drained. A beat 0 that waits
+                                in the link does not count.
 31:9   reserved  RO      0
 =====  ========  ======  =====  ==============================================================
 
 ``busy`` reaches the APB side as a level through a two-stage synchronizer, so
-it lags the core by two or three ``apb_clk`` cycles.
+it lags the core by two or three ``apb_clk`` cycles. The synchronizer is reset
+with the APB side, so ``busy`` reads 0 in access phases that start before the
+fourth ``apb_clk`` edge after ``apb_rst_n`` rises, and follows the core from
+then on.
 
 Counters
 ~~~~~~~~
@@ -278,7 +303,8 @@ and acknowledge. A flag and its counter change at most five ``apb_clk``
 cycles after the event when no earlier crossing is in progress. Events that
 occur while a crossing is in progress are merged and sent in the next one,
 so each kind is counted at most once per crossing. A crossing takes at most
-ten ``apb_clk`` cycles (100 ns, 123 ``clk`` cycles): up to one cycle before
+ten ``apb_clk`` cycles (100 ns, 123 ``clk`` cycles at 813.8 ps and 136 at
+739.8 ps): up to one cycle before
 the first edge, three edges for the request to pass its synchronizer, one
 for the acknowledge, three for the request to fall and one for the
 acknowledge to fall, and twice three ``clk`` cycles for the acknowledge to
@@ -286,9 +312,17 @@ reach the core. That is well inside
 the 256 ``clk`` cycles between the ends of two subbands, so outside an APB
 reset only a burst of framing errors can count fewer errors than occurred.
 The ``framing`` flag is set in any case. A subband that a core reset cuts
-short raises no event. The payload register has no reset and loads only when
-a new request is raised, so a core reset that drops a request in flight
-leaves the payload that the APB side may still be taking unchanged.
+short raises no event.
+
+A core reset drops a request in flight, and the APB side may still take it,
+with its payload, up to three ``apb_clk`` cycles later. The payload register
+has no reset and loads only when a new request is raised, and after a core
+reset the core raises no request before the 51st ``clk`` edge after
+``rst_n`` rises (48 cycles after its synchronized reset ends, 39.1 ns at
+1228.8 MHz and 35.5 ns at 1351.68 MHz). So a dropped request is counted at
+most once, with its own payload, and an event raised after the reset is
+counted at most five ``apb_clk`` cycles after that edge or after the event,
+whichever is later.
 
 FIRST_FAULT
 ~~~~~~~~~~~
@@ -312,10 +346,12 @@ bits 30:0 of SUBBAND_COUNT as the clear leaves them, that is the value just
 before the edge, or 0 if the edge also clears. A fault event always crosses
 together with the subband sent event of its own subband, so ``subband`` is
 the number of subbands counted before it. Events are counted up to five
-``apb_clk`` cycles after the last weight beat, so a subband that ends just
-before a clearing write can still be counted after it, in SUBBAND_COUNT,
-FAULT_COUNT, STATUS and FIRST_FAULT alike. To number subbands exactly from a
-clear, we clear while the block is idle (``accept`` at 0 and ``busy`` at 0).
+``apb_clk`` cycles after the last weight beat, or up to fifteen when a
+crossing is already in progress then (a framing error just before it), so a
+subband that ends just before a clearing write can still be counted after
+it, in SUBBAND_COUNT, FAULT_COUNT, STATUS and FIRST_FAULT alike. To number
+subbands exactly from a clear, we clear once the block is idle (``accept``
+at 0 and ``busy`` at 0) and 15 more ``apb_clk`` cycles have passed.
 For example,
 if subbands 0 to 4 after a clear are good and subband 5 is faulty, FIRST_FAULT
 reads 0x80000005, and it keeps that value through later faulty subbands until
@@ -329,21 +365,22 @@ RELEASE
 =====  ========  ======  =====  ==============================================================
 bit    name      access  value  function
 =====  ========  ======  =====  ==============================================================
-7:0    minor     RO      0x04   minor release number
+7:0    minor     RO      0x06   minor release number
 15:8   major     RO      0x01   major release number
 31:16  reserved  RO      0
 =====  ========  ======  =====  ==============================================================
 
 RELEASE is a constant of the layout with no register behind it, so no reset
-touches it. It reads 0x00000104 in release 1.4 in every access phase of a
+touches it. It reads 0x00000106 in release 1.6 in every access phase of a
 read, the first one after ``apb_rst_n`` ends included, and a core reset
 leaves it as it leaves every other APB register. A write to it is ignored
 and ends with ``apb_pslverr`` at 0.
 
-RELEASE gives the release of the RTL, not of the layout. Release 1.5 is the
-1351.68 MHz grade of the 1.4 RTL, a new layout with the same RTL, so both
-grades read 0x00000104. The SoC knows the grade from the views that it was
-given (its timing models name the period), not from this register.
+RELEASE gives the release of the RTL, not of the layout. Release 1.7 is the
+1351.68 MHz grade of the 1.6 RTL, a layout of the same RTL, so both grades
+read 0x00000106. Releases 1.4 and 1.5, the two grades of the 1.4 RTL, read
+0x00000104. The SoC knows the grade from the views that it was given (its
+timing models name the period), not from this register.
 
 Where requests meet
 -------------------
@@ -392,7 +429,7 @@ the outcome depends on their order, the table gives it.
        subband waits in the link with its beat 0 taken and ``in_ready`` at 0.
        The new value
        reaches the core two to three ``clk`` cycles after the write, and a
-       subband whose beat 0 is taken before that runs to the end.
+       subband that starts before that runs to the end.
    * - A beat with ``in_first`` at 1 cuts a subband while ``accept`` is 0
      - The cutting beat is kept in the link, and its subband starts when
        ``accept`` is 1 again. ``in_ready`` falls once the link buffer is
@@ -412,12 +449,20 @@ the outcome depends on their order, the table gives it.
      - A beat offered at the next edge with ``wt_ready`` at 1 is taken, and the
        subband ends short.
    * - ``apb_rst_n`` falls during an access
-     - ``apb_pready`` falls and the access does not complete.
+     - ``apb_pready`` falls and the access does not complete. A master that
+       holds ``apb_psel`` and ``apb_penable`` at 1 through the reset
+       completes it once ``apb_pready`` returns, against the reset values
+       (APB).
    * - APB accesses during a core reset
      - Registers work as usual. ``busy`` reads 0 once the reset has crossed,
        the counters and flags keep their values, and ``accept`` reaches the
-       core when it leaves reset. An event raised in the last cycles before
-       the reset can be lost, because the reset drops the request.
+       core when it leaves reset. An event raised less than one crossing
+       (ten ``apb_clk`` cycles) before the reset can be lost, because the
+       reset drops the request and the events waiting behind it, and so can
+       an event raised in the wait after a core reset when another core
+       reset follows. A dropped request that the APB side still takes is
+       counted once. The first event after the reset is counted as Counters
+       gives.
    * - Core traffic during an APB reset
      - The core keeps running. Registers and counters return to their reset
        values, and ``accept`` returns to 1. Events during the reset can be
@@ -442,16 +487,16 @@ the outcome depends on their order, the table gives it.
        subband's event leaves FIRST_FAULT at 0.
    * - A read and a write of RELEASE (0x024)
      - Accesses complete one at a time, so they meet only in sequence. The
-       read returns 0x00000104 with ``apb_pslverr`` at 0. The write is
+       read returns 0x00000106 with ``apb_pslverr`` at 0. The write is
        ignored, returns no read data and ends with ``apb_pslverr`` at 0, and
-       a read after it returns 0x00000104 again.
+       a read after it returns 0x00000106 again.
    * - A read of RELEASE in the first access phase after ``apb_rst_n`` ends
-     - It returns 0x00000104 with ``apb_pslverr`` at 0, since the value has
+     - It returns 0x00000106 with ``apb_pslverr`` at 0, since the value has
        no register to reset. In release 1.3 and older the same read returns
        0 with ``apb_pslverr`` at 1.
    * - A read of RELEASE during a core reset, or in the first access phase
        after ``rst_n`` ends
-     - It returns 0x00000104 with ``apb_pslverr`` at 0. A core reset alone
+     - It returns 0x00000106 with ``apb_pslverr`` at 0. A core reset alone
        changes nothing on the APB side but ``busy`` and the events.
    * - The access phase of the write that clears
      - The write returns no read data (``apb_prdata`` is 0 in the access phase

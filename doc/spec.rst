@@ -158,6 +158,28 @@ does by keeping sigma^2 >= 2^-8 times the full scale of G. The intermediate
 z = L^-1 b of a column of a consistent input obeys abs(z_i) <= sqrt(d_i) < 1;
 we give it one guard bit for inputs whose G does not come from their H^H.
 
+Above the floor the weights are exact to the model's bits, not to the
+exact W = G^-1 H^H of the same inputs. Their error grows with the condition
+of G, because L keeps only 11 fractional bits beside its four guard bits and
+the solve multiplies what they lose by up to about cond(G). The model's
+figures (``model/accuracy.py``, 12 subbands a case, relative Frobenius norm,
+median and largest in parentheses, "at the floor" meaning sigma^2 within 25%
+above 2^-8):
+
+=============================  ===========  ===============  ===============
+channel                        cond(G)      error of W       error of W H
+=============================  ===========  ===============  ===============
+rank 16, sigma^2 2^-5 to 2^-3  21 (62)      0.22% (0.32%)    0.21% (0.42%)
+rank 16, sigma^2 2^-8 to 2^-5  110 (158)    0.51% (0.67%)    0.70% (0.84%)
+rank 2, sigma^2 at the floor   684 (1,100)  18.8% (24.6%)    8.2% (11.9%)
+rank 1, sigma^2 at the floor   924 (1,730)  34.5% (51.4%)    8.5% (23.4%)
+=============================  ===========  ===============  ===============
+
+W H is the detected signal, so a rank-deficient channel regularized at the
+floor loses up to about a quarter of it to rounding, while a full-rank channel
+stays under 1%. An SoC that needs more accuracy for such channels must keep
+sigma^2 higher.
+
 Below the floor the block still runs and still gives the model's bits, but
 its results are not accurate. Any write-back that saturates, and any scaling
 shift that is clamped at 0, sets the subband's clip flag. So a clipped result
@@ -464,7 +486,15 @@ clock gates are not, since the macros hold no reset state.
 
 ``in_ready`` and ``apb_pready`` are gated by their domain's synchronizer
 output, which falls with the reset itself, so neither port accepts a
-transfer at the edge at which its logic resets.
+transfer at the edge at which its logic resets. That holds when the
+assertion arrives in time. The SoC asserts ``rst_n`` from a register on
+``clk`` within 150 ps of the mean clock arrival at the registers (110 ps at
+739.8 ps) and ``apb_rst_n`` within 4 ns, and the constraints time the
+assertion through the synchronizer flops' clear arcs to ``in_ready``,
+``apb_pready``, every synchronous reset and the lane gate enables. The
+``rst_n`` budget is what ``in_ready``'s own budget of 366 ps, the
+uncertainty and the derates leave of the period beside the path, whose two
+port buffers alone take about 90 ps at SS in RVT.
 
 =============  ==================  ==============================================================
 reset          minimum low time    what it does alone
@@ -539,11 +569,33 @@ Crossings
 
 Events of the core (subband done, fault, clip, framing error) cross to the
 APB side as a 4-bit payload under a four-phase request and acknowledge, each
-through ``sync_2ff``. The payload is held while the request is high. After a
-reset of either side the handshake returns to idle: a core reset drops the
-request, and an APB reset drops the acknowledge and counts a request that is
-still high once. The control bit ``accept`` and the status bit ``busy`` cross
-as static levels through ``sync_2ff``.
+through ``sync_2ff``. The payload loads only with a new request and is held
+while the request is high. After a reset of either side the handshake
+returns to idle. An APB reset drops the acknowledge and counts a request
+that is still high once. The core side holds its request and payload until
+it sees the acknowledge, and an acknowledge lasts at least one ``apb_clk``
+cycle, so nothing changes under the APB side when it leaves reset.
+
+A core reset drops the request, but the APB side is not reset with it. The
+last ``apb_clk`` edge that can still catch the request high comes at most
+one ``clk`` cycle T after the drop (the crossing wire's bound), and a first
+stage that goes metastable there may resolve to 1. The APB side can then
+take the request, with the payload, at the second ``apb_clk`` edge after
+that one, at most T + 20 ns after the drop. Its acknowledge rises at that
+edge, reaches the core by 20 ns + 5T after the drop and is seen high there
+for the last time by 30 ns + 4T.
+So after its reset the core side raises no request and loads no payload for
+48 ``clk`` cycles after its synchronized reset ends, and then only while its
+synchronized acknowledge reads 0. With the 8 cycles of the shortest reset
+and the two of the synchronizer, the first new request comes at least 57T
+after the drop, 42.2 ns at 739.8 ps and 46.4 ns at 813.8 ps, against the
+33.3 ns by which any acknowledge of the dropped request has come and gone.
+The dropped request is therefore taken once or never, with its own payload,
+and its acknowledge cannot end a new request. Without the wait a framing
+error right after a core reset could be counted twice, or lost with its
+flag. The wait follows every core reset, so the first event after one is
+counted later than usual (interface, Counters). The control bit ``accept``
+and the status bit ``busy`` cross as static levels through ``sync_2ff``.
 
 Modes and scan
 --------------
