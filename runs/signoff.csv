@@ -40,8 +40,8 @@ mmse_fast,bench_waiting_subbands_max,3
 mmse_fast,cell_area_um2,15523.4
 mmse_fast,core_area_um2,29564.7
 mmse_fast,die_area_um2,31078.7
-mmse_fast,excepted_endpoints,684
-mmse_fast,exceptions,18
+mmse_fast,excepted_endpoints,678
+mmse_fast,exceptions,16
 mmse_fast,hold_slack_ns,0.004171
 mmse_fast,max_delays_ns,10.7398
 mmse_fast,period_ns,0.7398
@@ -49,7 +49,7 @@ mmse_fast,power_mw,115.554
 mmse_fast,setup_slack_ns,0.020287
 mmse_fast,synth_cells,91717
 mmse_fast,timed_endpoints,69000
-mmse_fast,wire_length_um,924250
+mmse_fast,wire_length_um,822942
 mmse_release,bench_steady_from_ns,8416.35
 mmse_release,bench_steady_to_ns,47063.4
 mmse_release,bench_subband_cycles,2384
