@@ -17,13 +17,13 @@ GRADE_SIGNOFF := signoff run signoff/mmse_fast.toml
 GRADE_COPIED := Makefile design.json rtl constraints flow model scripts sim tb tests tools eco
 
 # Hold buffer aims of the grade
-# The grade's tree clocks the input link's registers 13 to 30 ps after the
-# register mean at SS (1.4: -1.5 to +11.4 ps), which costs about 126 more
-# hold buffers on in_data, and clocks some register files up to 58 ps early,
-# which costs hold delay on their inputs. Run 31 gave 2,081 and 1,128 against
-# 1.4's 1,802 and 1,070, and run 32, with wider taps for the register-file
-# clocks, gave 2,200 and 1,276 (runs/fast_grade.rst).
-GRADE_HOLD_BUFFER_AIMS := 2100 1150
+# With a buffer in front of each early lane gate, the grade's lanes are
+# clocked with the free-running registers, and its hold repair added 1,805
+# buffers, 749 of them on input-port paths (run 48; release 1.5: 2,081 and
+# 1,128). The aims keep about 5% above that, so that the planted fault's 120
+# extra buffers on in_data[0] exceed both (run 50 showed the aims of 1.5 too
+# loose for it).
+GRADE_HOLD_BUFFER_AIMS := 1900 800
 
 grade_make = $(MAKE) --no-print-directory -C $(GRADE_SOURCE) BUILD=$(abspath $(GRADE_BUILD))/build MMSE_BUILD=$(abspath $(GRADE_BUILD)) \
 	HOLD_BUFFER_AIMS="$(GRADE_HOLD_BUFFER_AIMS)"
