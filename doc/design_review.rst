@@ -605,7 +605,8 @@ I1 to I5 are the findings.
        run has had an own row, and what ``--release`` does with one is
        untried.
      - none
-     - open, untried
+     - closed, run 50: 1.6 gave SIGNOFF PASS at ``--release`` with an own
+       row in ``tb/pending``
    * - I3
      - The comparison of the hand-off timing models with the flat block was
        not repeated on 1.2.
@@ -1050,7 +1051,8 @@ Release 1.6: events after a core reset and the reset budgets
 
 The wait of the event crossing after a core reset and the new reset
 assertion budgets (*Markermeer-MMSE specification*, sections Crossings and
-Resets, and the interface's sections Timing budgets and Counters) were
+Clocks and resets, and the interface's sections Timing budgets and
+Counters) were
 reviewed from the requirements, the specification, the interface, the
 integration notes and the two functional SDCs alone, before sign-off. The
 reviewer worked the crossing through every ``apb_clk`` phase at both
@@ -1085,7 +1087,8 @@ timer's clear-arc setting survives into the SDC that the views carry.
      - The interface's budget table and the integration notes give both
        resets' assertion budgets by grade and say why 366 ps cannot be met.
      - sign-off's slack of both grades with the new SDCs
-     - open
+     - closed, run 50: ``rst_n`` to ``in_ready`` +78.5 ps at SS in 1.6 and
+       +71.0 ps in 1.7 on the flow's extraction
    * - T2
      - Cutting the hold check of both synchronizer flops also cuts stage
        1's removal check. A release at 0 ps after the mean arrival reaching
@@ -1097,7 +1100,8 @@ timer's clear-arc setting survives into the SDC that the views carry.
        when the reset ends). The first keeps it, so the edge counts hold
        for a release within the SDC's budget.
      - sign-off's removal checks at FF
-     - open
+     - closed, run 50: sign-off's slack check passes with the removal check
+       of the first flop
    * - T3
      - Clearing after a clean stop does not number subbands exactly: a
        framing error just before a faulty subband's last beat keeps a
@@ -1122,7 +1126,7 @@ timer's clear-arc setting survives into the SDC that the views carry.
        while the synchronized acknowledge reads 0.
      - ``+test=core_reset`` (both seeds), with its sweep of a framing error
        2 to 21 cycles after a subband's last beat
-     - open
+     - closed, runs 46, 47 and 50: both seeds pass
    * - T5
      - "An event raised in the last cycles before the reset can be lost"
        had no bound, though an event merged behind a crossing up to 136

@@ -884,15 +884,18 @@ others.
 The 1351.68 MHz grade
 ---------------------
 
-Release 1.5 adds a faster grade of release 1.4 for an SoC that runs the core
+The grade is a faster layout of the same RTL for an SoC that runs the core
 clock at eleven times the 122.88 Msps sample rate, 1351.68 MHz (we time it
-at 739.8 ps). It is a new layout of the 1.4 RTL, unchanged, in the outline of
-1.4, with the pins, pin order and M7 supply straps of 1.4, so that either
-grade fits the same place in the SoC. Every other target stays as it is: the
-port budgets in picoseconds, the uncertainties, the 5% derates, the APB
-clock, the modes, the Vt limits and the IR limit. RELEASE reads 0x00000104
-in both grades, because it names the release of the RTL, and the SoC knows
-the grade from the views that it was given.
+at 739.8 ps). It was first release 1.5, of the 1.4 RTL, and is now release
+1.7, of the 1.6 RTL, in the outline of 1.4, with the pins, pin order and M7
+supply straps of 1.4, so that either grade fits the same place in the SoC.
+Every other target stays as it is: the port budgets in picoseconds, the
+uncertainties, the 5% derates, the APB clock, the modes, the Vt limits and
+the IR limit. ``rst_n``'s assertion budget is 110 ps, what ``in_ready``'s
+366 ps leave (section Clocks and resets). RELEASE reads the same in both
+grades, because it names the release of the RTL, and the SoC knows the grade from
+the views that it was given. Where the rest of this section gives figures
+of a layout, they are those of release 1.5 that planned the grade.
 
 The grade closes by implementation alone: SLVT on the worst paths, sizing,
 placement and the clock tree's arrivals. A path class that cannot close

@@ -20,6 +20,13 @@ the flow's own figures of each layout, and run 33 sign-off's on the design
 commit. Run 34 rebuilt release 1.3 at HEAD, whose figures it gives. Run 35
 was the first whole sign-off of the grade (it failed on two checks), run 36
 the layout that mended them, and run 37 the whole sign-off of release 1.5.
+Runs 38 to 50 are of releases 1.6 (1228.8 MHz) and 1.7 (1351.68 MHz) on the
+RTL of ``af6c63f``: runs 38 to 45 and 48 give the flow's own figures of each
+layout (runs 39, 40 and 43 stopped at the clock report), run 46 sign-off's
+routed checks of runs 44 and 45, run 47 the first whole sign-off of 1.6,
+run 49 the record runs and run 50 the whole sign-offs of both releases, the
+first row of 1.6 (PASS) and the second of 1.7 (FAIL on two clock pins' slew
+at TT and one planted fault).
 
 =====  ==========================  ============  ========  ==========  ========  ========  =====  ===========  ==========
 run    record                      stage         WNS ps    TNS ps      hold ps   overflow  DRC    area um2     RTL commit
@@ -60,6 +67,20 @@ run    record                      stage         WNS ps    TNS ps      hold ps  
 35     `fast grade`_               sign-off      +20.3     0           4.2       21        0      15,523       patched
 36     `fast grade`_               routed        +19.5     0           5.7       21        0      n/k          patched
 37     `fast grade`_               sign-off      +16.5     0           4.3       21        0      15,524       patched
+38     `reset mend`_               routed        -51.0     -51         5.4       4         0      n/k          af6c63f
+39     `reset mend`_               CTS           n/k       n/k         n/k       n/a       n/a    n/k          af6c63f
+40     `reset mend`_               CTS           n/k       n/k         n/k       n/a       n/a    n/k          af6c63f
+41     `reset mend`_               routed        -34.8     -229        5.2       4         0      n/k          af6c63f
+42     `reset mend`_               routed        -49.5     -50         5.1       2         0      n/k          af6c63f
+43     `reset mend`_               CTS           n/k       n/k         n/k       n/a       n/a    n/k          af6c63f
+44     `reset mend`_               routed        +23.9     0           6.9       3         0      n/k          af6c63f
+45     `reset mend`_               routed        +19.7     0           5.1       2         0      n/k          af6c63f
+46     `reset mend`_               sign-off      +26.3     0           5.6       3         0      n/k          af6c63f
+47     `reset mend`_               sign-off      +26.3     0           5.6       3         0      15,543       af6c63f
+48     `reset mend`_               routed        +21.3     0           4.9       1         0      n/k          af6c63f
+49     `reset mend`_               record        n/a       n/a         n/a       n/a       n/a    n/a          af6c63f
+50     `reset mend`_               sign-off      +26.3     0           5.6       3         0      15,543       af6c63f
+50     `reset mend`_               sign-off      +26.2     0           2.9       1         0      15,399       af6c63f
 =====  ==========================  ============  ========  ==========  ========  ========  =====  ===========  ==========
 
 .. _first placement: first_placement.rst
@@ -72,6 +93,7 @@ run    record                      stage         WNS ps    TNS ps      hold ps  
 .. _spare cells: spare_cells.rst
 .. _release register ECO: release_register_eco.rst
 .. _fast grade: fast_grade.rst
+.. _reset mend: reset_mend.rst
 
 The hold buffers on the input ports of release 1.0 are traced in
 `port hold repair`_, and the power by group of release 1.1 and the register
@@ -107,6 +129,8 @@ the last run first.
 =========  ===========  ============  ==========================  =================================
 commit     wall time    CPUs          equivalence job             result
 =========  ===========  ============  ==========================  =================================
+e87974d    25 min 36 s  0 to 14       equal, 5 s and 622 s        pass, beside run 50's own checks
+                                                                  of 1.7
 33447c7    28 min 5 s   0 to 14       equal, 5 s and 582 s        pass, alone on the machine
 8ae20cb    21 min 24 s  0 to 14       equal, 4 s and 471 s        pass, beside the layout builds
                                                                   of run 35
