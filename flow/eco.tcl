@@ -226,6 +226,67 @@ if {$eco_final_round} {
     }
     puts "Clock leaf: [dict size $leaf_buffers] leaf buffers with a clock pin above $clock_pin_slew_limit ps at SS"
 
+    # A pin that stays above the bound behind the strongest leaf buffer and
+    # lies farther from it than the radius of the tree's clusters joined the
+    # tree after it was built. Spare flops join the nearest leaf net that no
+    # clock gate drives, and in the grade one row of groups hung on a leaf
+    # whose buffer stood about 24 and 33 um from two of them, which read 61.3 ps
+    # at TT behind a BUFx12f (run 50). Each such pin gets a clock buffer of
+    # its own beside it, of the leaf buffer's flavour, and the leaf net loses
+    # its wires, so that it is routed again without the long branch. Pins
+    # within the radius keep their place on the tree, since a buffer would
+    # move their clock after the last hold repair.
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set far_pins {}
+    foreach pin [all_registers -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[[[ord::get_db] findMaster [get_property $cell ref_name]] isBlock]} continue
+        set slew [get_property $pin slew_max]
+        if {$slew <= $clock_pin_slew_limit} continue
+        set inst [$block findInst [get_full_name $cell]]
+        set clock_term [$inst findITerm [get_property $pin lib_pin_name]]
+        set leaf [$clock_term getNet]
+        foreach term [$leaf getITerms] {
+            if {![$term isOutputSignal]} continue
+            lassign [$term getAvgXY] - driver_x driver_y
+            lassign [$clock_term getAvgXY] - pin_x pin_y
+            set distance [expr {(abs($driver_x - $pin_x) + abs($driver_y - $pin_y)) / double($dbu)}]
+            if {$distance > $clock_cluster_diameter / 2.0} {
+                lappend far_pins $clock_term $leaf [$term getInst] $slew $distance
+            }
+        }
+    }
+    set branched 0
+    foreach {clock_term leaf driver slew distance} $far_pins {
+        set flavour L
+        regexp {_ASAP7_75t_(R|L|SL)$} [[$driver getMaster] getName] -> flavour
+        set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_$flavour]
+        set inst [$clock_term getInst]
+        set buffer [odb::dbInst_create $block $master clkbuf_branch_$branched]
+        set output [odb::dbNet_create $block clknet_branch_$branched]
+        $output setSigType CLOCK
+        # A spare is kept from every repair by dont_touch, which is lifted
+        # for the clock pin's new net alone
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $clock_term disconnect
+        [$buffer findITerm A] connect $leaf
+        [$buffer findITerm Y] connect $output
+        $clock_term connect $output
+        $inst setDoNotTouch $kept
+        lassign [$inst getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set wire [$leaf getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        puts [format "Clock leaf: %s/%s at %.1f ps, %.1f um from %s, now behind %s" [$inst getName] \
+            [[$clock_term getMTerm] getName] $slew $distance [$driver getName] [$buffer getName]]
+        incr branched
+    }
+    if {$branched > 0} { global_connect }
+    puts "Clock leaf: $branched clock pins behind a buffer of their own"
+
     repair_timing -setup -setup_margin $eco_final_setup_margin -skip_buffering -skip_gate_cloning {*}$env(MMSE_SIZING_OPTIONS)
     upsize_slew_drivers
     detailed_placement
