@@ -40,10 +40,9 @@ Release 1.7: the 1351.68 MHz grade
 
 Release 1.7 is the grade of release 1.6 for an SoC that runs the core clock
 at 1351.68 MHz (739.8 ps), eleven times the sample rate. Its figures come
-from run 50, whose sign-off at the release bars failed on two clock pins'
-slew at TT and one planted fault, so 1.7 is not signed off (its release
-note gives both). The port budgets keep their picoseconds, and ``rst_n``
-has 110 ps. The grade uses SLVT on its worst paths (6.8% of the cells, with
+from run 51, its whole sign-off at the release bars, or from ``make
+grade-handoff`` on the same routed database. The port budgets keep their
+picoseconds, and ``rst_n`` has 110 ps. The grade uses SLVT on its worst paths (6.8% of the cells, with
 22.2% LVT and 71.0% RVT), within the SoC's limits of at most 32% SLVT and
 at least 35% RVT. Its power is 114.3 mW at TT in the sustained workload
 (est.), with the same double count of the register files as 1.6, and its
@@ -51,9 +50,9 @@ static drop 0.93% (est.) on the worst rail. The mean ``clk`` arrival at the
 registers is 276.4 ps at SS, and the SoC balances its tree to that figure
 for this grade. Each lane clock gate takes a buffer in front of its clock
 pin, so that the lanes' registers, four fifths of all, are clocked with the
-free-running ones, and the registers on port paths lie within 14.1 ps of
+free-running ones, and the registers on port paths lie within 14.2 ps of
 the mean at SS, against the 37.0 ps (5% of the period) that the limits
-allow. Setup slack is +26.2 ps at SS and hold slack +2.9 ps at FF with the
+allow. Setup slack is +25.8 ps at SS and hold slack +4.1 ps at FF with the
 budgets below. The hold model of ``in_data[0]`` asks for up to 10.5 ps more
 than the flat block needs at SS.
 

@@ -8,16 +8,15 @@ replace releases 1.4 and 1.5. The RTL mends the event crossing after a core
 reset, and both layouts now time the assertion of each reset through the
 reset synchronizer. RELEASE reads 0x00000106 in both grades.
 
-Releases 1.6 and 1.7 are named by two commits of the branch ``main``:
-``e87974d`` for the design, its flow and its sign-off configurations, and
-the commit that adds this note in its final form for the documents. In run
-50, release 1.6 gave SIGNOFF PASS at the release bars and passed the
-project's own checks. Release 1.7 gave SIGNOFF FAIL: two register clock
-pins reach 61.3 ps of slew at TT against 60, and one planted fault, 120
-extra hold buffers, stayed within the hold-buffer aims that release 1.5
-set, though the grade now has far fewer. Every other check of 1.7 passed.
-Release 1.7 is therefore not signed off, and ``tb/pending`` lists both
-items with their fixes (see Open).
+Releases 1.6 and 1.7 are named by commits of the branch ``main``: the
+design commit ``74f1d88`` for the design, its flow and its sign-off
+configurations (release 1.6 was signed off at ``e87974d``, and its layout
+rebuilds byte for byte at ``74f1d88``, whose flow change touches only the
+grade), and the commit that adds this note in its final form for the
+documents. Release 1.6 gave SIGNOFF PASS at the release bars in run 50 and
+release 1.7 in run 51, and both passed the project's own checks. Run 52,
+``make signoff`` on a clean clone of ``74f1d88``, rebuilt both layouts byte
+for byte and signed both off again with the same figures.
 
 What changed for software
 -------------------------
@@ -65,7 +64,10 @@ What changed in the design and the flow
 * Flow: the port buffers of ``rst_n`` and ``in_ready`` take LVT (SLVT in the
   grade). Register-file clock buffers take tree nets within 30 um, and leaf
   clusters stay within 40 um in both grades. The grade's last ECO round
-  repairs only endpoints that miss.
+  repairs only endpoints that miss, and gives a register clock pin that
+  stays above 60 ps at SS behind the strongest leaf buffer and lies
+  farther from it than the tree's cluster radius a clock buffer of its own
+  (two spare flops in 1.7).
 * make builds both layouts from the RTL itself. The metal fix of release
   1.4 and the sign-off of 1.3 stay in the tree and run at ``d08e0c2``,
   where ``make signoff`` builds and signs off releases 1.3, 1.4 and 1.5.
@@ -78,43 +80,41 @@ Results
 =========================================  ==================  ==================  ==================  ==================
 figure                                     1.4 at 813.8 ps     1.6 at 813.8 ps     1.5 at 739.8 ps     1.7 at 739.8 ps
 =========================================  ==================  ==================  ==================  ==================
-run                                        27 (sign-off)       50 (sign-off)       37 (sign-off)       50 (sign-off)
-setup WNS at SS                            +25.6 ps            +26.3 ps            +16.5 ps            +26.2 ps
-hold WNS at FF                             +6.7 ps             +5.6 ps             +4.3 ps             +2.9 ps
+run                                        27 (sign-off)       50 (sign-off)       37 (sign-off)       51 (sign-off)
+setup WNS at SS                            +25.6 ps            +26.3 ps            +16.5 ps            +25.8 ps
+hold WNS at FF                             +6.7 ps             +5.6 ps             +4.3 ps             +4.1 ps
 ``rst_n`` assertion budget, as timed       366 ps, untimed     150 ps, +78.5 ps    366 ps, untimed     110 ps, +71.0 ps
 SLVT, LVT, RVT                             0, 28.5, 71.5%      0, 29.2, 70.8%      7.9, 22.7, 69.4%    6.8, 22.2, 71.0%
 synthesized cells                          89,603              89,944              91,717              91,517
-placed cells                               104,095             104,503             104,946             103,413
+placed cells                               104,095             104,503             104,946             103,415
 cell area                                  15,496 um2          15,543 um2          15,524 um2          15,399 um2
 hold buffers, on input-port paths          1,802, 1,070        2,226, 891          2,081, 1,128        1,805, 749
 clock insertion, mean at SS                284.7 ps            266.7 ps            284.2 ps            276.4 ps
-port registers from the mean, sign-off     19.1 ps             38.9 ps             31.9 ps             14.1 ps
+port registers from the mean, sign-off     19.1 ps             38.9 ps             31.9 ps             14.2 ps
 power, TT workload (est.)                  106.9 mW            106.7 mW            115.6 mW            114.3 mW
 static IR drop, worst rail (est.)          0.89%               0.99%               1.02%               0.93%
 =========================================  ==================  ==================  ==================  ==================
 
 Release 1.6 passes every check of sign-off at the release bars in run 50,
-among them the frozen comparison with the final layout of 1.4 (ports, pins,
-pin order and outline), the goals, the record and its 12 planted faults.
-Release 1.7 passes all but ``clocks`` (the clock-pin slew at TT) and
-``faults`` (12 of 13). The own checks of both passed after each sign-off:
-Vt mix, clock report, register-file slack, hold buffers, spare check,
-four-state, scan shift, rotation, wrap, equivalence of the routed netlist
-with the RTL and the reset paths. Run 50 ran ``signoff`` and the own checks one by one
-in the working folder at ``e87974d`` on the layouts of runs 44 and 48, which
-``make`` had built there from that commit's files; the own checks of 1.6
-that read only the RTL or an unchanged file ran in run 47 on the same
-layout (*Runs*, reset mend).
+and release 1.7 in run 51, among them the frozen comparison with the final
+layout of 1.4 (ports, pins, pin order and outline), the goals, the record
+and the planted faults (12 of 12 in 1.6, 13 of 13 in 1.7). The worst
+register clock pin of 1.7 reads 49.0 ps of slew at TT against 60 (61.3 ps
+on two spare flops in run 50, before their clock buffers). The own checks
+of both passed after each sign-off: Vt mix, clock report, register-file
+slack, hold buffers, spare check, four-state, scan shift, rotation, wrap,
+equivalence of the routed netlist with the RTL and the reset paths. Runs 50
+and 51 ran ``signoff`` and the own checks one by one in the working folder
+on layouts that ``make`` had built there from the design commit's files;
+the own checks of 1.6 that read only the RTL or an unchanged file ran in
+run 47 on the same layout (*Runs*, reset mend). Run 52 ran the whole of
+``make signoff`` on a clean clone of ``74f1d88``: it rebuilt release 1.4
+from ``d08e0c2`` as the frozen start, built both layouts, signed off both
+at the release bars and ran the own checks of both, which all passed.
 
 Open
 ----
 
-* Release 1.7 is not signed off. Its two clock pins over 60 ps at TT
-  (the worst ``spare_g051_flop/CLK``, 61.3 ps) hang on a leaf whose buffer
-  the ECO's clock-leaf step had already made the strongest of its flavour,
-  so the spare flop needs a nearer leaf. Its hold-buffer aims are now 1,900
-  and 800, which the planted 120 buffers exceed, but no sign-off has run
-  with them.
 * ``rst_n``'s budget of 366 ps, which releases 1.4 and 1.5 promised,
   cannot be met, and ``tb/pending`` lists it.
 * Release 1.6 has 2,226 hold buffers against 1,802 in 1.4, and its aim is

@@ -672,7 +672,14 @@ flop would add a new branch, with skew that nobody balanced. It joins the
 built tree on the leaf net whose buffer is nearest, so the tree builder
 balances only the registers that carry data, and the spare flop is clocked
 within a few picoseconds of the registers of its leaf. Groups near the APB
-registers take ``apb_clk`` and all others the free-running ``clk``.
+registers take ``apb_clk`` and all others the free-running ``clk``. Where
+the nearest leaf buffer stands farther than the radius of the tree's
+clusters (20 um) and the flop's clock pin would exceed the slew limit, the
+layout's last ECO round puts a clock buffer of its own in front of it. In
+release 1.7 that holds for ``spare_g051_flop`` and ``spare_g052_flop``,
+which are clocked about 30 ps after the registers of their leaf at SS
+(22 ps at TT, 18 ps at FF, sign-off run 51); a fix that uses them counts
+that.
 ``D``, ``SI`` and ``SE`` are tied low, so the flop holds 0 (``QN`` at 1)
 after the first edge in either mode, and it has no reset pin. A fix that
 needs a reset value gates ``D`` with the synchronized reset through the

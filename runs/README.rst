@@ -20,13 +20,16 @@ the flow's own figures of each layout, and run 33 sign-off's on the design
 commit. Run 34 rebuilt release 1.3 at HEAD, whose figures it gives. Run 35
 was the first whole sign-off of the grade (it failed on two checks), run 36
 the layout that mended them, and run 37 the whole sign-off of release 1.5.
-Runs 38 to 50 are of releases 1.6 (1228.8 MHz) and 1.7 (1351.68 MHz) on the
+Runs 38 to 52 are of releases 1.6 (1228.8 MHz) and 1.7 (1351.68 MHz) on the
 RTL of ``af6c63f``: runs 38 to 45 and 48 give the flow's own figures of each
 layout (runs 39, 40 and 43 stopped at the clock report), run 46 sign-off's
 routed checks of runs 44 and 45, run 47 the first whole sign-off of 1.6,
 run 49 the record runs and run 50 the whole sign-offs of both releases, the
 first row of 1.6 (PASS) and the second of 1.7 (FAIL on two clock pins' slew
-at TT and one planted fault).
+at TT and one planted fault). Run 51 is the whole sign-off of 1.7 (PASS) on
+the layout that gives those two clock pins buffers of their own, and run 52
+is ``make signoff`` on a clean clone of ``74f1d88``, whose rows equal runs
+50 and 51.
 
 =====  ==========================  ============  ========  ==========  ========  ========  =====  ===========  ==========
 run    record                      stage         WNS ps    TNS ps      hold ps   overflow  DRC    area um2     RTL commit
@@ -81,6 +84,9 @@ run    record                      stage         WNS ps    TNS ps      hold ps  
 49     `reset mend`_               record        n/a       n/a         n/a       n/a       n/a    n/a          af6c63f
 50     `reset mend`_               sign-off      +26.3     0           5.6       3         0      15,543       af6c63f
 50     `reset mend`_               sign-off      +26.2     0           2.9       1         0      15,399       af6c63f
+51     `reset mend`_               sign-off      +25.8     0           4.1       1         0      15,399       af6c63f
+52     `reset mend`_               sign-off      +26.3     0           5.6       3         0      15,543       af6c63f
+52     `reset mend`_               sign-off      +25.8     0           4.1       1         0      15,399       af6c63f
 =====  ==========================  ============  ========  ==========  ========  ========  =====  ===========  ==========
 
 .. _first placement: first_placement.rst

@@ -71,8 +71,10 @@ run    grade     change                                     result
 47     1228.8    whole sign-off of 1.6 at ``430226c``       FAIL: two planted faults and three record
                                                             figures (see below), 29 checks pass
 48     1351.68   a buffer in front of each early lane gate  routed: +21.3 ps, hold +4.9 ps; port
-                                                            registers within 30 ps, 1,805 hold buffers;
-                                                            the layout of release 1.7
+                                                            registers within 30 ps, 1,805 hold buffers
+51     1351.68   a clock buffer of its own for a clock pin  routed: +21.3 ps, hold +4.9 ps; two spare
+                 far from the strongest leaf buffer         flops behind buffers; the layout of
+                                                            release 1.7
 =====  ========  =========================================  ==============================================
 
 Run 39's and run 40's late port registers hung below upper tree nets that
@@ -217,3 +219,70 @@ grades read back 20 of 20, and ``make compare-views`` and ``make
 grade-compare-views`` hold their outline, pins and model pins to those of
 1.4 (7 of 7 each). No run of ``make signoff`` on a clean clone was made for
 these releases; run 50 ran its steps one by one.
+
+Run 51: the grade's far clock pins and its sign-off
+---------------------------------------------------
+
+The two pins of run 50 were ``spare_g051_flop/CLK`` and
+``spare_g052_flop/CLK``. Their spare groups lie in one row at y = 88.56 um
+with three others, and ``flow/spares.tcl`` hung all five on the nearest leaf
+net that no clock gate drives, ``clknet_leaf_51_clk``, whose buffer stood at
+(96.8, 86.1) um beside its other 26 registers: 34.1 um from the first pin
+and 24.2 um from the second, in x plus y. The ECO's clock-leaf step had made
+that buffer a BUFx12f, so a stronger driver was no answer. The last ECO
+round of the grade now gives such a pin a buffer of its own: a register
+clock pin that still reads above 60 ps at SS after the leaf step and lies
+farther from its leaf buffer than the tree's cluster radius (20 um) gets a
+BUFx4f of the leaf buffer's flavour beside it, and the leaf net is routed
+again without the long branch (``flow/eco.tcl``). Pins within the radius
+keep their place, since a buffer after the last hold repair would move
+their clock. In the rebuilt grade the step took exactly those two pins
+(69.7 and 69.4 ps at SS before it); the router and the antenna check stayed
+clean, and the flow's figures stayed at +21.3 ps of setup and +4.9 ps of
+hold. ``make finish`` rebuilt the 1228.8 MHz layout from its ECO stage
+after the change, since the stage's script changed, and its DEF came out
+byte for byte that of run 50: its settings have no last round.
+
+Run 51 signed off the grade at the release bars in the working folder at
+``74f1d88``, which also takes the grade's two clock rows and its fault row
+out of ``tb/pending``, and ran its own checks after it:
+
+::
+
+   PASS  clocks       16 of 16 items passed, 2100 s
+   PASS  faults       13 of 13 items passed, 642 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS mmse_fast: 31 passed; not applicable: antenna, rebuilt, levels
+
+The worst register clock pin reads 49.0 ps at TT (``spare_g044_flop/CLK``),
+setup +25.8 ps at SS, hold +4.1 ps at FF (+2.9 ps in run 50), 114.3 mW and
+0.93% (est.), and the port registers lie within 14.2 ps of the mean. The
+planted 120 extra hold buffers now exceed the aims of 1,900 and 800
+(``Hold buffers: FAIL``), which run 50 had not tried. The own checks passed:
+Vt mix (6.8% SLVT of 103,415 cells), clock report, register-file slack,
+hold buffers (1,805 and 749), spare check, four-state, scan shift,
+rotation, wrap, equivalence (8 s and 505 s) and the reset paths (``rst_n``
+to ``in_ready`` +71.0 ps at SS and +64.7 ps at FF on the flow's
+extraction). ``runs/excerpts/signoff_run51.txt`` holds the excerpt.
+``make grade-handoff`` rebuilt the views of 1.7 on this layout: 20 of 20
+read-backs (the largest gap of a port arc against the flat block 10.5 ps at
+SS, as in run 50), and ``make grade-compare-views`` holds the outline, pins
+and model pins to those of 1.4 (7 of 7).
+
+Run 52: ``make signoff`` on a clean clone
+-----------------------------------------
+
+Run 52 ran ``make signoff`` on a clean clone of ``74f1d88`` with an empty
+``HOME`` and a fresh build folder: ``make frozen-start finish grade-finish
+bench-source`` on CPUs 8 to 14 beside run 51 (43 minutes), then, once run
+51 had ended, ``make signoff`` alone (2 hours 1 minute). It rebuilt release
+1.4 from ``d08e0c2`` as the frozen start and both layouts, whose DEFs came
+out byte for byte those of runs 50 and 51 (the grade's netlist and SPEF
+too). Both sign-offs passed at the release bars with 31 checks each and the
+figures of runs 50 and 51 to the last digit (1.6: +26.3 ps, +5.6 ps,
+106.7 mW, 0.99%, port registers 38.9 ps, clock-pin slew 56.2 ps; 1.7:
++25.8 ps, +4.1 ps, 114.3 mW, 0.93%, 14.2 ps, 49.0 ps), and ``make`` ended
+with status 0 after the own checks of both (``checks`` and
+``grade-checks``): equivalence 8 s and 617 s for 1.6, 5 s and 508 s for
+1.7. ``make signoff`` does not run the reset-path reports; runs 50 and 51
+ran them on the same layouts.

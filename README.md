@@ -8,10 +8,8 @@ and release 1.7 (its 1351.68 MHz grade, 739.8 ps) are new layouts of the
 1.6 RTL in the outline of release 1.4, with its pins, pin order and M7
 supply straps, so either fits the place of 1.4 in the SoC. The 1.6 RTL
 counts an event right after a core reset once, and both layouts time the
-assertion of each reset through the reset synchronizer. Release 1.6 is
-signed off. Release 1.7 is not: its sign-off at the release bars failed on
-two clock pins' slew at TT (61.3 ps against 60) and on one planted fault,
-both listed in `tb/pending` with their fixes.
+assertion of each reset through the reset synchronizer. Both releases are
+signed off at the release bars.
 
 <img src="doc/images/floorplan.png" width="480" alt="Routed block by floorplan column">
 
@@ -21,49 +19,52 @@ floorplan-picture`). The grade's layout is `doc/images/fast_floorplan.png`
 
 ## Targets and results
 
-Figures come from run 50: sign-off at the release bars of both releases
-and their own checks, run one by one in the working folder at the design
-commit `e87974d` on layouts that make built there from that commit's files
-(`runs/reset_mend.rst`). (est.) rests on the register files' typical-only
-view or power.
+Figures of 1.6 come from run 50 and those of 1.7 from run 51: sign-off at
+the release bars and the own checks, run one by one in the working folder
+on layouts that make built there from the design commit's files (1.6 at
+`e87974d`, whose layout `74f1d88` rebuilds byte for byte; 1.7 at
+`74f1d88`). Run 52, `make signoff` on a clean clone of `74f1d88`, rebuilt
+both layouts byte for byte and gave both verdicts and every sign-off figure
+again (`runs/reset_mend.rst`). (est.) rests on the register files'
+typical-only view or power.
 
 | target | 1.6 (1228.8 MHz) | 1.7 (1351.68 MHz) |
 |---|---|---|
-| whole sign-off, both modes, SS, TT, FF | PASS at `--release`, 31 checks (run 50) | FAIL at `--release` (run 50): `clocks` and `faults`, 29 checks pass |
+| whole sign-off, both modes, SS, TT, FF | PASS at `--release`, 31 checks (run 50) | PASS at `--release`, 31 checks (run 51) |
 | frozen comparison with 1.4 | ports, pins, pin order and outline unchanged | the same |
 | power, TT: at most 107.5 mW, grade 122 mW | 106.7 mW (est.) | 114.3 mW (est.) |
-| setup WNS, SS: at least 0 | +26.3 ps | +26.2 ps |
-| hold WNS, FF: at least 0 | +5.6 ps | +2.9 ps |
+| setup WNS, SS: at least 0 | +26.3 ps | +25.8 ps |
+| hold WNS, FF: at least 0 | +5.6 ps | +4.1 ps |
 | `rst_n` assertion budget, timed through the synchronizer | 150 ps, +78.5 ps in hand at SS | 110 ps, +71.0 ps in hand at SS (flow extraction) |
 | framing error right after a core reset counted once | `core_reset` sweep passes, both seeds | the same RTL |
 | cell area: at most 15,650 um2, grade 16,300 | 15,543 um2 | 15,399 um2 |
 | hold buffers: aims 2,300 and 1,100, grade 1,900 and 800 | 2,226 and 891 | 1,805 and 749 |
 | `bench_subband_cycles`: at most 2,560 | 2,384 | 2,384 |
-| clock-pin slew at TT: at most 60 ps | 56.2 ps | 61.3 ps on 2 pins, a listed miss |
+| clock-pin slew at TT: at most 60 ps | 56.2 ps | 49.0 ps |
 | bit-exact, RTL and netlists | 16 of 16 bench items, gate-level 24 of 24 | 16 of 16, gate-level 24 of 24 |
 | coverage: 90% | 99.7% lines, 99.3% branches | the same RTL |
 | mutants: 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | the same RTL |
-| planted faults | 12 of 12 | 12 of 13: the hold-buffer fault stayed within the aims of 1.5 |
-| cells: at most 156,000 | 89,944 synthesized, 104,503 placed | 91,517 synthesized, 103,413 placed |
+| planted faults | 12 of 12 | 13 of 13 |
+| cells: at most 156,000 | 89,944 synthesized, 104,503 placed | 91,517 synthesized, 103,415 placed |
 | outline: 31,070 to 31,080 um2 | 197.10 x 157.68 um, 31,079 um2 | the same |
-| port-register skew: at most 5% of the period | 38.9 ps at SS (limit 40.7) | 14.1 ps at SS (limit 37.0) |
+| port-register skew: at most 5% of the period | 38.9 ps at SS (limit 40.7) | 14.2 ps at SS (limit 37.0) |
 | port registers, own clock report: within 30 ps of the mean | all within 30 ps | all within 30 ps |
 | router, DRC, LVS: 0 | 0, 0 in the windows drawn, clean | 0, 0 in the windows drawn, clean |
 | static IR drop: at most 3% | 0.99% on the worst rail (est.) | 0.93% (est.) |
-| register-file paths | setup +33.6 in, +43.7 out at SS; hold +7.8 in, +149.0 out at FF (est.) | setup +97.7 in, +22.7 out; hold +9.6 in, +173.6 out (est.) |
+| register-file paths | setup +33.6 in, +43.7 out at SS; hold +7.8 in, +149.0 out at FF (est.) | setup +97.3 in, +22.3 out; hold +9.6 in, +173.6 out (est.) |
 | register-file gate enables | +104.9 ps setup, +78.5 ps hold, no port path | +100.9 ps setup, +80.5 ps hold, no port path |
 | Vt mix: SLVT at most 32%, RVT at least 35% | RVT 70.8%, LVT 29.2%, SLVT 0% | RVT 71.0%, LVT 22.2%, SLVT 6.8% |
 | unknown control output after reset | none, both release orders | the same RTL |
 | scan shift through every chain | 8 chains, 16,321 registers | 8 chains, 16,321 registers |
 | FIRST_FAULT at the wrap, rotation, macros, clock gates | pass | the same RTL |
-| equivalence, routed netlist to RTL | 8 s and 576 s | 7 s and 527 s |
+| equivalence, routed netlist to RTL | 8 s and 576 s | 8 s and 505 s |
 
 ## Releases
 
 | release | design commit | documents commit | signed off by | rebuilt by |
 |---|---|---|---|---|
-| 1.6, 1228.8 MHz | `e87974d` | the commit that holds this README | run 50 at the release bars | `make signoff`, `make handoff` |
-| 1.7, 1351.68 MHz, not signed off | `e87974d` | the commit that holds this README | run 50 failed at the release bars | `make signoff`, `make grade-handoff` |
+| 1.6, 1228.8 MHz | `e87974d`, layout unchanged at `74f1d88` | the commit that holds this README | run 50 at the release bars | `make signoff`, `make handoff` |
+| 1.7, 1351.68 MHz | `74f1d88` | the commit that holds this README | run 51 at the release bars | `make signoff`, `make grade-handoff` |
 | 1.5, 1351.68 MHz | `ba75d2d` | `29a313a` | run 37 at the release bars | at `d08e0c2`: `make signoff`, `make grade-handoff` |
 | 1.4 | `484ae67` | `58d5c78` | runs 27 and 37 | at `d08e0c2`: `make signoff`, `make handoff`; `make frozen-start` here |
 | 1.3 | `05fc66a` | `8024d9a` | run 22 at the release bars | at `d08e0c2`: `make signoff-1.3`, `make handoff-1.3` |
@@ -88,7 +89,6 @@ pins to them. For the SoC: `doc/integration.rst`.
 
 ## Open
 
-* 1.7 is not signed off: two register clock pins reach 61.3 ps of slew at TT against 60 (the worst `spare_g051_flop/CLK`, whose leaf buffer is already the strongest), and the planted hold-buffer fault stayed within the aims of 1.5, which are now 1,900 and 800 but untried in a sign-off (`tb/pending`).
 * `rst_n`'s assertion budget is 150 ps (1.6) and 110 ps (1.7), not the 366 ps that 1.4 and 1.5 promised, which no layout can meet (`tb/pending`, `doc/integration.rst`, Resets).
 * 1.6 has 2,226 hold buffers (1.4: 1,802) and its aim is raised to 2,300, since its register files are clocked up to 81.5 ps after the register mean; its port registers lie within 38.9 ps of the mean by sign-off (limit 40.7). The lane gate buffers that balance the grade's tree were not tried on 1.6 (`runs/reset_mend.rst`).
 * Grade: its APB control region holds no spare group of its own (`doc/release_1.5.rst`).
