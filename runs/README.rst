@@ -135,6 +135,12 @@ the last run first.
 =========  ===========  ============  ==========================  =================================
 commit     wall time    CPUs          equivalence job             result
 =========  ===========  ============  ==========================  =================================
+e4c55e9    27 min 37 s  0 to 14       equal, 6 s and 663 s        pass, alone on the machine
+e4c55e9    40 min 53 s  0 to 14       equal, 8 s; synthesis to    fail, alone on the machine: the
+                                      RTL undecided at 1,800 s    grade's proof of synthesis to RTL
+                                                                  ran out of its wall budget; the
+                                                                  same job alone afterwards took
+                                                                  574 s, and the next CI 663 s
 e87974d    25 min 36 s  0 to 14       equal, 5 s and 622 s        pass, beside run 50's own checks
                                                                   of 1.7
 33447c7    28 min 5 s   0 to 14       equal, 5 s and 582 s        pass, alone on the machine
