@@ -5,6 +5,12 @@ The synthesized netlist beside NETLIST (synth.v) is proved against the RTL, then
 against the synthesized one, register by register. EQUIV_DESIGN names the design file
 that lists the RTL (design.json by default). EQUIV_STEPS=layout proves only the routed
 netlist against the synthesized one.
+
+A job that ends with no answer (exit 2, INCONCLUSIVE) runs again, up to EQUIV_ATTEMPTS
+times in all (3 unless set), each time with the whole wall budget; only EQUIVALENT
+passes, and any other verdict fails at once. The search for the register relation is
+not repeatable: on one netlist and four threads it has ended EQUIVALENT in 378 to 682 s
+and, as often, found no relation before a budget of 1,800 s or 3,600 s ran out.
 """
 
 import json
@@ -22,6 +28,7 @@ GROUPS = ["INVBUF", "SIMPLE", "AO", "OA", "SEQ"]
 FLAVOURS = ["RVT", "LVT", "SLVT"]
 WALL_SECONDS = int(os.environ.get("EQUIV_WALL_SECONDS", "1800"))
 THREADS = int(os.environ.get("EQUIV_THREADS", "4"))
+ATTEMPTS = int(os.environ.get("EQUIV_ATTEMPTS", "3"))
 REGISTER = re.compile(r"(\\\$a?dff\s+#\((.*?)\)\s+)(\S+)(\s+\((.*?)\);)", re.S)
 CELL_TAG = re.compile(r"(\\\S+?)\$_[A-Z0-9_]+_(\s)")
 
@@ -97,19 +104,29 @@ def prepare(work):
 
 def run_job(work, job_text, golden, candidate):
     (work / "job.yaml").write_text(job_text + f"budget_wall_s: {WALL_SECONDS}\n" f"threads: {THREADS}\n")
-    started = time.monotonic()
-    try:
-        result = subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=work, capture_output=True,
-                                text=True, timeout=WALL_SECONDS + 300)
-    except subprocess.TimeoutExpired:
-        fail(f"{candidate} against {golden}: time-out")
-    log = result.stdout + result.stderr
-    (work / "eqcheck.log").write_text(log)
-    verdicts = [line for line in log.splitlines() if "Verdict:" in line]
-    verdict = verdicts[-1].split("Verdict:", 1)[1].strip() if verdicts else "no verdict"
-    if result.returncode != 0 or not verdict.startswith("EQUIVALENT"):
-        fail(f"{candidate} against {golden}: {verdict}, see {work / 'eqcheck.log'}")
-    print(f"equal: {candidate} against {golden} in {time.monotonic() - started:.0f} s ({verdict})")
+    if ATTEMPTS < 1:
+        fail(f"EQUIV_ATTEMPTS must be 1 or more, not {ATTEMPTS}")
+    for attempt in range(1, ATTEMPTS + 1):
+        started = time.monotonic()
+        try:
+            result = subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=work, capture_output=True,
+                                    text=True, timeout=WALL_SECONDS + 300)
+        except subprocess.TimeoutExpired:
+            fail(f"{candidate} against {golden}: time-out")
+        log = result.stdout + result.stderr
+        (work / "eqcheck.log").write_text(log)
+        (work / f"eqcheck_attempt{attempt}.log").write_text(log)
+        verdicts = [line for line in log.splitlines() if "Verdict:" in line]
+        verdict = verdicts[-1].split("Verdict:", 1)[1].strip() if verdicts else "no verdict"
+        seconds = time.monotonic() - started
+        if result.returncode == 0 and verdict.startswith("EQUIVALENT"):
+            print(f"equal: {candidate} against {golden} in {seconds:.0f} s, attempt {attempt} of {ATTEMPTS} ({verdict})")
+            return
+        if result.returncode != 2 or not verdict.startswith("INCONCLUSIVE"):
+            fail(f"{candidate} against {golden}: {verdict}, see {work / 'eqcheck.log'}")
+        print(f"undecided: {candidate} against {golden} after {seconds:.0f} s, attempt {attempt} of {ATTEMPTS} "
+              f"({verdict}), see {work / f'eqcheck_attempt{attempt}.log'}")
+    fail(f"{candidate} against {golden}: undecided in {ATTEMPTS} attempts")
 
 
 def prove_synthesis(design, libs, synthesized, work):
