@@ -202,3 +202,37 @@ clone of the same commit). CI of ``33447c7``, the last commit of release
 1.5 before its CI record, passed alone in 28 min 5 s. Its RTL side, whose
 mutants took 1,369 s, ended last, and the proof ran on CPUs 0 to 3 beside
 the routed checks (5 s and 582 s).
+
+Proof of synthesis against the RTL
+----------------------------------
+
+After the first CI of ``e4c55e9`` failed on this proof, the same job (the
+grade's ``synth.v`` of ``74f1d88`` against the RTL, ``tools/equiv.py`` with
+``EQUIV_STEPS=synthesis``, the inputs of the second CI's build) ran 13 times
+on this machine, with nothing else on it but the CI runs' own jobs.
+
+=====================  =======  ===========  ======  ============================
+CPUs                   threads  beside       budget  verdict
+=====================  =======  ===========  ======  ============================
+0 to 3 (first CI)      4        CI's jobs    1,800   undecided
+0 to 3                 4        nothing      1,800   EQUIVALENT, 574 s
+0 to 3 (second CI)     4        CI's jobs    1,800   EQUIVALENT, 663 s
+0-3, 4-7, 8-11         4 each   each other   1,800   undecided, all three
+0-3, 4-7, 8-11         4 each   each other   3,600   undecided, all three: no
+                                                     relation found (3,100 to
+                                                     3,223 s)
+0 to 3                 4        nothing      1,800   undecided
+4 to 11                8        two runs of  2,700   EQUIVALENT, 378 s
+                                one thread
+0-7, 8-14              8 each   each other   1,800   undecided, both
+=====================  =======  ===========  ======  ============================
+
+The two runs with one thread were stopped after 10 minutes, undecided. A run
+with ``search: moved`` was refused in 104 s, since registers here do not
+merely move, and two runs that replaced a stage file of the hints were
+stopped as ill-founded, since that file had been there. No recorded pass of
+the grade's proof took longer than 682 s (807 s for release 1.4's), and no
+undecided run went on to a verdict, so ``tools/equiv.py`` now runs an undecided job again,
+up to three attempts, and passes only on EQUIVALENT (``tools/README.rst``);
+CI gives each attempt 900 s. The cause of the spread is not known.
+

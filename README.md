@@ -100,7 +100,7 @@ pins to them. For the SoC: `doc/integration.rst`.
 * Sign-off's power counts the register files twice (`doc/integration.rst`).
 * The `apb_psel` hold model is up to 6.0 ps pessimistic (`doc/integration.rst`).
 * Synthesized netlist to RTL is proved with registers free (`tools/README.rst`).
-* The grade's proof of synthesis against the RTL took 505 to 663 s in four runs on this layout (runs 51 and 52, one run alone, one CI) and in one CI run ran out of its 1,800 s budget (a fail); the cause is not known (`runs/README.rst`).
+* The proof of synthesis against the RTL does not repeat: of 13 runs of the grade's job after the first CI of `e4c55e9` failed on it, 3 ended EQUIVALENT (378 to 663 s) and 10 undecided at 1,800 or 3,600 s. It now runs up to three attempts (of 900 s in CI); the cause is not known (`runs/README.rst`).
 * DRC covers the windows drawn, not the whole die (`runs/whole_signoff.rst`, run 11).
 * ASAP7 has no antenna rules (`doc/integration.rst`).
 
