@@ -18,9 +18,10 @@ include flow/grade.mk
 # What CI runs on every landing: the model, then the RTL checks on CPUs 8 to
 # 14 beside the layout of the 1351.68 MHz grade on CPUs 0 to 7. Once the
 # grade is routed, its equivalence proof takes CPUs 0 to 3 and sign-off's
-# routed checks CPUs 4 to 7, so that the proof has CPUs of its own. Each
-# attempt of the proof gets 900 s, over the 682 s of the grade's longest pass on
-# record (runs/README.rst, "Proof of synthesis against the RTL"). The
+# routed checks CPUs 4 to 7, so that the proof has CPUs of its own. The
+# proof has four attempts of 900 s each, over the 682 s of the grade's
+# longest pass on record, since its search does not repeat (runs/README.rst,
+# "Proof of synthesis against the RTL"); a CI run can still fail on it. The
 # 1228.8 MHz layout is built and signed off by make signoff, and make
 # standard-check runs its layout checks of CI.
 ci: model
@@ -39,7 +40,7 @@ ci-routed:
 	taskset -c 4-7 $(MAKE) --no-print-directory grade-routed grade-scan grade-check-spares
 
 ci-proof:
-	$(MAKE) --no-print-directory EQUIV_CPUS=0-3 EQUIV_WALL_SECONDS=900 grade-equiv
+	$(MAKE) --no-print-directory EQUIV_CPUS=0-3 EQUIV_WALL_SECONDS=900 EQUIV_ATTEMPTS=4 grade-equiv
 
 # The layout checks of CI for the 1228.8 MHz layout, for a change to a file
 # that only its flow reads
