@@ -135,6 +135,10 @@ the last run first.
 =========  ===========  ============  ==========================  =================================
 commit     wall time    CPUs          equivalence job             result
 =========  ===========  ============  ==========================  =================================
+6989244    57 min 21 s  0 to 14       equal, 6 s; synthesis to    fail, alone on the machine: three
+                                      RTL undecided in three      attempts of the grade's proof of
+                                      attempts of 900 s           synthesis to RTL undecided, every
+                                                                  other step passing
 e4c55e9    27 min 37 s  0 to 14       equal, 6 s and 663 s        pass, alone on the machine
 e4c55e9    40 min 53 s  0 to 14       equal, 8 s; synthesis to    fail, alone on the machine: the
                                       RTL undecided at 1,800 s    grade's proof of synthesis to RTL
@@ -233,6 +237,8 @@ merely move, and two runs that replaced a stage file of the hints were
 stopped as ill-founded, since that file had been there. No recorded pass of
 the grade's proof took longer than 682 s (807 s for release 1.4's), and no
 undecided run went on to a verdict, so ``tools/equiv.py`` now runs an undecided job again,
-up to three attempts, and passes only on EQUIVALENT (``tools/README.rst``);
-CI gives each attempt 900 s. The cause of the spread is not known.
+up to three attempts, and passes only on EQUIVALENT (``tools/README.rst``).
+CI of ``6989244``, with three attempts of 900 s, failed with all three
+undecided (the first beside CI's other jobs, the other two alone), so CI
+now gives the proof four attempts of 900 s; no CI run has tried that. The cause of the spread is not known.
 
