@@ -135,6 +135,10 @@ the last run first.
 =========  ===========  ============  ==========================  =================================
 commit     wall time    CPUs          equivalence job             result
 =========  ===========  ============  ==========================  =================================
+86cf963    stopped at   0 to 14       equal, 6 s; synthesis to    stopped, alone on the machine:
+           42 min                     RTL undecided in the first  every step before the proof
+                                      two of four attempts        passed; stopped in the third
+                                                                  attempt for the end of the session
 6989244    57 min 21 s  0 to 14       equal, 6 s; synthesis to    fail, alone on the machine: three
                                       RTL undecided in three      attempts of the grade's proof of
                                       attempts of 900 s           synthesis to RTL undecided, every
@@ -240,5 +244,6 @@ undecided run went on to a verdict, so ``tools/equiv.py`` now runs an undecided 
 up to three attempts, and passes only on EQUIVALENT (``tools/README.rst``).
 CI of ``6989244``, with three attempts of 900 s, failed with all three
 undecided (the first beside CI's other jobs, the other two alone), so CI
-now gives the proof four attempts of 900 s; no CI run has tried that. The cause of the spread is not known.
+now gives the proof four attempts of 900 s. CI of ``86cf963`` had two of them
+undecided when it was stopped in the third. The cause of the spread is not known.
 

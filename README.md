@@ -100,7 +100,7 @@ pins to them. For the SoC: `doc/integration.rst`.
 * Sign-off's power counts the register files twice (`doc/integration.rst`).
 * The `apb_psel` hold model is up to 6.0 ps pessimistic (`doc/integration.rst`).
 * Synthesized netlist to RTL is proved with registers free (`tools/README.rst`).
-* The proof of synthesis against the RTL does not repeat: after the first CI of `e4c55e9` failed on it, 3 of 16 runs of the grade's job ended EQUIVALENT (378 to 663 s). CI now gives it four attempts of 900 s and can still fail on it; CI of `6989244` did, with three (`runs/README.rst`).
+* The proof of synthesis against the RTL does not repeat: after the first CI of `e4c55e9` failed on it, 3 of 18 runs of the grade's job ended EQUIVALENT (378 to 663 s). CI now gives it four attempts of 900 s and can still fail on it: CI of `6989244` did, with three (`runs/README.rst`).
 * DRC covers the windows drawn, not the whole die (`runs/whole_signoff.rst`, run 11).
 * ASAP7 has no antenna rules (`doc/integration.rst`).
 
