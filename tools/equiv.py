@@ -8,9 +8,8 @@ netlist against the synthesized one.
 
 A job that ends with no answer (exit 2, INCONCLUSIVE) runs again, up to EQUIV_ATTEMPTS
 times in all (3 unless set), each time with the whole wall budget; only EQUIVALENT
-passes, and any other verdict fails at once. The search for the register relation is
-not repeatable: on one netlist and four threads it has ended EQUIVALENT in 378 to 682 s
-and, as often, found no relation before a budget of 1,800 s or 3,600 s ran out.
+passes, and any other verdict fails at once. The search for the register relation does
+not repeat; tools/README.rst gives the runs that showed it.
 """
 
 import json
