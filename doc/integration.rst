@@ -27,13 +27,13 @@ the rest. RELEASE reads 0x00000106 in both grades, so software knows the RTL
 from it and the SoC knows the grade from the views that it was given.
 
 For software, a framing error right after a core reset is now counted once,
-with its flag, and the first event after a core reset is counted at the
-earliest five ``apb_clk`` cycles after the 51st ``clk`` edge after ``rst_n``
-rises (*Markermeer-MMSE interface*, Counters). For the SoC, ``rst_n`` has an
-assertion budget of 150 ps in 1.6 and 110 ps in 1.7, where 1.4 and 1.5
-promised 366 ps (see Resets), and the SDC of ``func`` enables timing through
-the reset synchronizer's clear arcs, a line that a top's own constraints
-must carry too when it times the block flat.
+with its flag, and the first event after a core reset is counted at most
+five ``apb_clk`` cycles after the 51st ``clk`` edge after ``rst_n`` rises or
+after the event, whichever is later (*Markermeer-MMSE interface*, Counters).
+For the SoC, ``rst_n`` has an assertion budget of 150 ps in 1.6 and 110 ps
+in 1.7, where 1.4 and 1.5 promised 366 ps (see Resets), and the SDC of
+``func`` enables timing through the reset synchronizer's clear arcs, a line
+that a top's own constraints must carry too when it times the block flat.
 
 Release 1.7: the 1351.68 MHz grade
 ----------------------------------

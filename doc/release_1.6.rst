@@ -29,9 +29,10 @@ What changed for software
   a new request and loaded a new payload while the APB side could still
   take the request that the reset had dropped.
 * After a core reset the core side raises no request for 48 ``clk`` cycles
-  after its synchronized reset ends, so the first event after the reset is
-  counted no earlier than five ``apb_clk`` cycles after the 51st ``clk``
-  edge after ``rst_n`` rises (*Markermeer-MMSE interface*, Counters).
+  after its synchronized reset ends, so the first event after the reset
+  can be counted up to five ``apb_clk`` cycles after the 51st ``clk`` edge
+  after ``rst_n`` rises, or after the event if that is later
+  (*Markermeer-MMSE interface*, Counters).
   Events when no core reset came first keep their five ``apb_clk`` cycles.
 * RELEASE reads 0x00000106 (major 1, minor 6) in both grades. Releases 1.4
   and 1.5 read 0x00000104.
